@@ -15,9 +15,9 @@ sdc  = ["constraints/herschelite_shift.sdc"]
 name = "bist"
 sdc  = ["constraints/herschelite_bist.sdc"]
 
-# Scan capture (constraints/herschelite_capture.sdc) is no mode here. The
-# specification's clock and port limits name only func, shift and bist, so
-# its 50 ns clock and tester budgets fail them. Flat timing reads it instead.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/herschelite_capture.sdc"]
 
 # Scan
 [[inserted]]
