@@ -106,3 +106,13 @@ decided something.
      - fill rules only
      - 0.606
      - ``22_chip_first_signoff.rst``
+   * - 23
+     - herschelite
+     - whole sign-off, with fill and capture hold repair
+     - +1.560 (sign-off)
+     - 0
+     - +0.188 (slow), +0.047 (fast), sign-off
+     - 0
+     - 0
+     - 0.606
+     - ``23_chip_fill_and_capture.rst``

@@ -1,4 +1,22 @@
 name,figure,value
+herschelite,bench_build_cycles_half,93195
+herschelite,bench_build_cycles_mixed,93195
+herschelite,bench_build_cycles_quarter,93195
+herschelite,bench_encode_cycles,11739
+herschelite,cell_area_um2,606026
+herschelite,core_area_um2,9.14458e+06
+herschelite,die_area_um2,1.40625e+07
+herschelite,excepted_endpoints,958
+herschelite,exceptions,15
+herschelite,hold_slack_ns,0.046693
+herschelite,max_delays_ns,48.76
+herschelite,multicycles,6
+herschelite,period_ns,11.76
+herschelite,power_mw,27.1795
+herschelite,setup_slack_ns,1.56049
+herschelite,synth_cells,24965
+herschelite,timed_endpoints,47243
+herschelite,wire_length_um,2.83114e+06
 tx_model,bench_build_cycles_half,93195
 tx_model,bench_build_cycles_mixed,93195
 tx_model,bench_build_cycles_quarter,93195

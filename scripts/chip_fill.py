@@ -45,10 +45,16 @@ UNIT_PITCH = 4.6
 # the spacings of the fill to Activ, GatPoly, Cont, the implants and NWell.
 CELL_MARGIN = 1.5
 
-# The kit's SRAMs get no fill below TopMetal1 over their area, since their
-# timing is characterized without it, and neither do the bond pads, whose
-# metal is solid.
+# The kit's SRAMs get no fill on Metal1 to Metal4 over their area, the layers
+# of their own layout, since their timing is characterized without it, and
+# the bond pads get none, since their metal is solid. Their own metal reaches
+# their outlines, so metal fill keeps a margin from these and from the I/O
+# cells.
 HARD_CELLS = ("RM_IHPSG13_", "bondpad_")
+EDGE_CELLS = ("RM_IHPSG13_", "bondpad_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
+EDGE_MARGIN = 1.0
+# Metal5 is filled over the SRAMs too, whose own layout ends at Metal4.
+METAL_OVER_SRAMS = 67
 
 EDGE_SEAL = (39, 0)
 TRANS_LAYER = (26, [0])
@@ -73,6 +79,8 @@ class Chip:
         self.store.threads = THREADS
         self.hard = [cell.cell_index() for cell in self.layout.each_cell()
                      if cell.name.startswith(HARD_CELLS)]
+        self.edge = [cell.cell_index() for cell in self.layout.each_cell()
+                     if cell.name.startswith(EDGE_CELLS)]
 
     def units(self, value):
         return int(round(value / self.dbu))
@@ -90,11 +98,11 @@ class Chip:
             region += db.Region(shapes, self.store)
         return region
 
-    def hard_outlines(self):
-        """Outlines of every SRAM and I/O cell, inside blocks too."""
+    def outlines(self, cells):
+        """Outlines of the given cells wherever they stand, inside blocks too."""
         region = db.Region()
         found = self.top.begin_instances_rec()
-        found.targets = self.hard
+        found.targets = cells
         while not found.at_end():
             box = found.inst_cell().bbox().transformed(found.trans() * found.inst_trans())
             region.insert(box)
@@ -106,7 +114,7 @@ class Chip:
 
 
 def squares(area, size, pitch, dbu, row_pitch=None, origin_y=0.0):
-    """Squares of one size on one pitch from the origin, wholly inside the area."""
+    """Squares of one size on one grid from the origin, wholly inside the area."""
     layout = db.Layout()
     layout.dbu = dbu
     holder = layout.create_cell("holder")
@@ -116,7 +124,8 @@ def squares(area, size, pitch, dbu, row_pitch=None, origin_y=0.0):
     step = int(round(pitch / dbu))
     rise = int(round((row_pitch or pitch) / dbu))
     unit.shapes(layer).insert(db.Box(0, 0, side, side))
-    holder.fill_region(area, unit.cell_index(), db.Box(0, 0, step, rise),
+    holder.fill_region(area, unit.cell_index(), db.Box(0, 0, side, side),
+                       db.Vector(step, 0), db.Vector(0, rise),
                        db.Point(0, int(round(origin_y / dbu))))
     found = db.Region()
     found.insert(holder.begin_shapes_rec(layer))
@@ -182,14 +191,23 @@ def main():
     # ------------------------------------------------------------------------
     # Metal1 to Metal5
     # ------------------------------------------------------------------------
-    hard = chip.hard_outlines()
+    hard = chip.outlines(chip.hard)
+    edge_cells = chip.outlines(chip.edge)
+    margin = chip.units(EDGE_MARGIN)
+    edges = edge_cells.sized(margin) - edge_cells.sized(-margin)
     trans = chip.shapes(*TRANS_LAYER).sized(chip.units(1.0))
     no_fill = chip.shapes(*NO_METAL_FILL)
-    open_area = inside - hard - trans - no_fill
+    open_area = inside - hard - edges - trans - no_fill
+    over_srams = chip.outlines([index for index in chip.hard
+                                if chip.layout.cell(index).name.startswith("RM_IHPSG13_")])
     for name, layer, big, big_pitch, small, small_pitch, space in METALS:
-        keep_out = chip.shapes(layer, [0, 2], skip_hard=True).sized(chip.units(space))
+        over = layer == METAL_OVER_SRAMS
+        keep_out = chip.shapes(layer, [0, 2], skip_hard=not over).sized(chip.units(space))
         keep_out += chip.shapes(layer, [NOFILL_DATATYPE])
-        free = open_area - keep_out
+        if over:
+            free = open_area + (over_srams.sized(-margin) & inside) - keep_out
+        else:
+            free = open_area - keep_out
         if layer == METALS[0][1]:
             middle = options.row_origin + (options.row_pitch - big) / 2
             first = squares(free, big, big_pitch, dbu, options.row_pitch, middle)
