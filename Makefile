@@ -9,6 +9,7 @@ include makefiles/scan.mk
 include makefiles/handoff.mk
 include tools/equivalence.mk
 include makefiles/chip.mk
+include makefiles/docs.mk
 
 SHELL  := /bin/bash
 BUILD  := $(CURDIR)/build

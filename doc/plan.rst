@@ -366,7 +366,10 @@ eight chains, two of which run through ``tx_model``. Clock gates are
 6. Package and board timing
 ===========================
 
-The 64 pads stand 16 to a side. The board budgets below are the
+The 64 pads stand 16 to a side. Package pins are numbered counter-clockwise
+seen from above, from pin 1 at the ``clk`` pad next to the southwest corner,
+so that the south side holds pins 1 to 16, the east side 17 to 32, the north
+side 33 to 48 and the west side 49 to 64. The board budgets below are the
 specification's. Every output drives 10 pF.
 
 .. list-table::

@@ -1,0 +1,62 @@
+# ============================================================================
+# docs.mk : pad list from the routed chip, failing cases
+# ============================================================================
+
+DOCS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DOCS_LEF  := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef
+DOCS_SRAM := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+PADS_DEF       ?= $(DOCS_ROOT)/build/herschelite/final.def
+PADS_BLOCK_LEF ?= $(DOCS_ROOT)/build/tx_model/views/tx_model.lef
+PADS_MACROS    := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                  RM_IHPSG13_2P_1024x32_c2_bm_bist
+PADS_LEFS      := $(addprefix $(DOCS_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+                  $(foreach macro,$(PADS_MACROS),$(DOCS_SRAM)/$(macro).lef) $(PADS_BLOCK_LEF)
+DOCS_BUILD     := $(DOCS_ROOT)/build/docs
+PADS_BAD       := $(DOCS_BUILD)/pads_bad
+
+pad_list = openroad -python -no_init -no_splash -exit $(DOCS_ROOT)/scripts/pad_list.py \
+  --def $(1) $(addprefix --lef ,$(PADS_LEFS)) --output $(2)
+
+.PHONY: doc-pads pads-bad
+
+doc-pads:
+	@mkdir -p $(DOCS_BUILD)
+	@$(call pad_list,$(PADS_DEF),$(DOCS_ROOT)/doc/pads.rst) > $(DOCS_BUILD)/pads.log 2>&1; \
+	  status=$$?; grep '^pad_list:' $(DOCS_BUILD)/pads.log || tail -5 $(DOCS_BUILD)/pads.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+# Each case must end with exit 1, every fault line given for it and no list
+# written:
+#   removed  the rst_n pad taken out of the layout with its connections
+#   swapped  the rst_n pad (north) and the ts_ens_sync pad (south) trade places
+pads_expect.removed = pad_list: FAIL rst_n: no pad, wanted on the north side|pad_list: FAIL north: 15 pads, 16 wanted|pad_list: FAIL 63 pads, 64 wanted
+pads_expect.swapped = pad_list: FAIL rst_n: pad on the south side, the floorplan's side is north|pad_list: FAIL ts_ens_sync: pad on the north side, the floorplan's side is south
+
+pads_remove = sed -E '/^    - u_pad_rst_n /d; s/ \( u_pad_rst_n [a-z0-9_]+ \)//g' $(PADS_DEF)
+
+pads_swap = awk -v first=u_pad_rst_n -v second=u_pad_ts_ens_sync ' \
+  NR == FNR { if ($$1 == "-" && ($$2 == first || $$2 == second)) place[$$2] = substr($$0, index($$0, "+")); next } \
+  $$1 == "-" && $$2 == first  { sub(/\+.*/, place[second]) } \
+  $$1 == "-" && $$2 == second { sub(/\+.*/, place[first]) } \
+  { print }' $(PADS_DEF) $(PADS_DEF)
+
+pads_case = rm -f $(PADS_BAD)/$(1).rst; \
+  $(call pad_list,$(PADS_BAD)/$(1).def,$(PADS_BAD)/$(1).rst) > $(PADS_BAD)/$(1).log 2>&1; \
+  status=$$?; grep '^pad_list:' $(PADS_BAD)/$(1).log; \
+  if [ $$status -ne 1 ]; then echo "pads-bad: $(1) ended with exit $$status, 1 expected"; exit 1; fi; \
+  if [ -e $(PADS_BAD)/$(1).rst ]; then echo "pads-bad: $(1) wrote a pad list"; exit 1; fi; \
+  expected="$(pads_expect.$(1))"; IFS='|'; for line in $$expected; do \
+    grep -qxF "$$line" $(PADS_BAD)/$(1).log || { echo "pads-bad: $(1) has no '$$line'"; exit 1; }; \
+  done; \
+  echo "pads-bad: $(1) failed as it must"
+
+pads-bad:
+	@mkdir -p $(PADS_BAD)
+	@$(pads_remove) > $(PADS_BAD)/removed.def
+	@$(pads_swap) > $(PADS_BAD)/swapped.def
+	@$(call pads_case,removed)
+	@$(call pads_case,swapped)
+	@rm -f $(PADS_BAD)/removed.def $(PADS_BAD)/swapped.def
