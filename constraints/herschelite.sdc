@@ -48,7 +48,7 @@ if {$constraint_mode eq "shift"} {
   # functional input.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$constraint_mode in {func bist}} {
+} elseif {$constraint_mode in {func bist view}} {
   # Functional and BIST timing hold both test controls low.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -73,7 +73,11 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+# Timing views are written without a driving cell, which the model would
+# count into every arc.
+if {$constraint_mode ne "view"} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -6,12 +6,14 @@ HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR      := $(HANDOFF_ROOT)/build/handoff
 HANDOFF_SIGNOFF  := $(HANDOFF_ROOT)/build/signoff
 HANDOFF_VIEWS    := $(HANDOFF_ROOT)/build/tx_model/views
+HANDOFF_CHIP_VIEWS := $(HANDOFF_ROOT)/build/herschelite/views
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
 HANDOFF_MISSING  := $(HANDOFF_DIR)/missing.txt
 
 HANDOFF_LEVELS  := tx_model herschelite
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift bist
+HANDOFF_COMMIT  := $(shell cd $(HANDOFF_ROOT) && git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell cd $(HANDOFF_ROOT) && git diff --quiet HEAD 2>/dev/null || echo "+modified")
 
 # The partition's timing views are named by corner role in the build.
 view_role.slow_1p08V_125C = slow
@@ -24,13 +26,23 @@ view_role.fast_1p32V_m40C = fast
 # The chip GDS and the partition's views are the files that the sign-off
 # configurations name. Netlists and parasitics are the sign-off command's
 # own, written from the routed DEF that it judged.
-HANDOFF_GDS = $(HANDOFF_ROOT)/build/herschelite/final.gds
-HANDOFF_LEF = $(HANDOFF_VIEWS)/tx_model.lef
+HANDOFF_GDS    = $(HANDOFF_ROOT)/build/herschelite/final.gds
+HANDOFF_TX_GDS = $(HANDOFF_ROOT)/build/tx_model/results/ihp-sg13g2/tx_model/base/6_final.gds
+HANDOFF_LEF    = $(HANDOFF_VIEWS)/tx_model.lef
+
+# The run behind a file: the sign-off run of its level, whose verdict ends
+# the manifest, or the layout flow. The chip's views come from its sign-off
+# run's database and parasitics.
+handoff_run = $(strip \
+  $(if $(findstring /signoff/,$(1)),sign-off run $(firstword $(subst /, ,$(lastword $(subst /signoff/, ,$(1))))), \
+  $(if $(findstring $(HANDOFF_CHIP_VIEWS),$(1)),sign-off run herschelite,layout flow)))
 
 # A copy: destination, source, contents, and the step that makes the source.
 # A missing source is listed, and every other file is still collected.
 handoff_copy = if [ -f $(2) ]; then \
-    cp -p $(2) $(HANDOFF_DIR)/$(1) && printf '%-38s %-52s %s\n' $(1) "$(strip $(3))" $(2) >> $(HANDOFF_MANIFEST); \
+    cp -p $(2) $(HANDOFF_DIR)/$(1) && \
+    printf '%-38s %12s  %-44s %-14s %s\n' $(1) $$(stat -c %s $(2)) "$(strip $(3))" $(HANDOFF_COMMIT) \
+      "$(call handoff_run,$(2)) $(2)" >> $(HANDOFF_MANIFEST); \
   else \
     echo "handoff: $(1) is missing: no $(2) ($(4))" | tee -a $(HANDOFF_MISSING); \
   fi
@@ -52,26 +64,64 @@ handoff_sdc = source=$(HANDOFF_ROOT)/constraints/$(1)_$(2).sdc; \
   elif { echo "\# Hand-off copy of constraints/$(1)_$(2).sdc with the constraint body it sources written in place"; \
          awk '$(handoff_inline)' $$source; } > $$target; then \
     outside=$$(grep -o '^[[:space:]]*source[[:space:]]*[^[:space:]]*' $$target | awk '{ print $$2 }' | tr '\n' ' '); \
-    printf '%-38s %-52s %s\n' sdc/$(1)_$(2).sdc "$(2) mode constraints$${outside:+ (reads $${outside% })}" \
-      $$source >> $(HANDOFF_MANIFEST); \
+    printf '%-38s %12s  %-44s %-14s %s\n' sdc/$(1)_$(2).sdc $$(stat -c %s $$target) \
+      "$(2) mode constraints$${outside:+ (reads $${outside% })}" $(HANDOFF_COMMIT) $$source >> $(HANDOFF_MANIFEST); \
   else \
     echo "handoff: sdc/$(1)_$(2).sdc could not be written from $$source" | tee -a $(HANDOFF_MISSING); \
   fi
 
 # ----------------------------------------------------------------------------
+# Chip views
+# ----------------------------------------------------------------------------
+# Written from the chip's sign-off run, one corner a session.
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HANDOFF_SRAMS    = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                   RM_IHPSG13_2P_1024x32_c2_bm_bist
+view_libs.slow = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(HANDOFF_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                 $(foreach macro,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
+view_libs.typ  = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(HANDOFF_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                 $(foreach macro,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
+view_libs.fast = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(HANDOFF_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(foreach macro,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
+
+.PHONY: views-chip
+views-chip:
+	@rm -rf $(HANDOFF_CHIP_VIEWS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  role=$$(echo $$corner | cut -d_ -f1); \
+	  case $$role in slow) libs="$(view_libs.slow)" ;; typ) libs="$(view_libs.typ)" ;; fast) libs="$(view_libs.fast)" ;; esac; \
+	  cd $(HANDOFF_ROOT) && VIEW_CORNER=$$role VIEW_DIR=$(HANDOFF_CHIP_VIEWS) \
+	    VIEW_LIBS="$$libs $(HANDOFF_VIEWS)/tx_model_$$role.lib" \
+	    VIEW_DB=$(HANDOFF_SIGNOFF)/herschelite/layout/final.odb \
+	    VIEW_SPEF=$(HANDOFF_SIGNOFF)/herschelite/parasitics/$$corner.spef \
+	    openroad -no_splash -exit scripts/chip_views.tcl > $(HANDOFF_CHIP_VIEWS).$$role.log 2>&1 \
+	    || { echo "views-chip: $$corner failed, see $(HANDOFF_CHIP_VIEWS).$$role.log"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Capture mode is handed off wherever its constraints exist.
+# Capture mode is handed off wherever its constraints exist. The manifest
+# ends with the verdict of each level's sign-off run.
 .PHONY: handoff
-handoff:
+handoff: views-chip
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc)
-	@printf '%-38s %-52s %s\n' File Contents Source > $(HANDOFF_MANIFEST)
-	@$(call handoff_copy,gds/herschelite.gds,$(HANDOFF_GDS),chip layout with seal ring and fill,make final-herschelite)
+	@printf '%-38s %12s  %-44s %-14s %s\n' File Bytes Contents Commit "Run and source" > $(HANDOFF_MANIFEST)
+	@$(call handoff_copy,gds/herschelite.gds,$(HANDOFF_GDS),chip layout with seal ring and fill,make gds-herschelite)
+	@$(call handoff_copy,gds/tx_model.gds,$(HANDOFF_TX_GDS),partition layout,make final-tx_model)
 	@$(call handoff_copy,lef/tx_model.lef,$(HANDOFF_LEF),partition abstract,make views-tx_model)
+	@$(call handoff_copy,lef/herschelite.lef,$(HANDOFF_CHIP_VIEWS)/herschelite.lef,chip abstract,make views-herschelite)
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_copy,lib/tx_model_$(corner).lib,$(HANDOFF_VIEWS)/tx_model_$(view_role.$(corner)).lib,\
 	    partition timing view $(corner),make views-tx_model);)
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_copy,lib/herschelite_$(corner).lib,$(HANDOFF_CHIP_VIEWS)/herschelite_$(view_role.$(corner)).lib,\
+	    chip timing view $(corner),make views-herschelite);)
 	@$(foreach level,$(HANDOFF_LEVELS),\
 	  $(call handoff_copy,netlist/$(level).v,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v,\
 	    $(level) netlist from the routed DEF,signoff run signoff/$(level).toml);)
@@ -84,6 +134,11 @@ handoff:
 	@if [ -s $(HANDOFF_MISSING) ]; then \
 	  echo "handoff: FAIL, $$(wc -l < $(HANDOFF_MISSING)) files missing, listed in $(HANDOFF_MISSING)"; exit 1; \
 	fi
+	@for level in $(HANDOFF_LEVELS); do \
+	  report=$(HANDOFF_SIGNOFF)/$$level/report.json; \
+	  verdict=$$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' $$report 2>/dev/null | head -1); \
+	  echo "sign-off run $$level: $${verdict:-no verdict}, $$report of $$(date -u -r $$report '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo 'no date')"; \
+	done >> $(HANDOFF_MANIFEST)
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF_MANIFEST)
-	@echo "handoff: $$(($$(wc -l < $(HANDOFF_MANIFEST)) - 1)) files in $(HANDOFF_DIR)"
+	@echo "handoff: $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
