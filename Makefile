@@ -134,14 +134,15 @@ check:
 # it, and the run ends non-zero if any step failed. The sign-off command
 # waits for a lock, so that one whole run at a time is in progress on the
 # machine.
-SIGNOFF_LOCK ?= /var/cache/herschelite/signoff.lock
-SIGNOFF_JOBS ?= 4
+SIGNOFF_LOCK   ?= /var/cache/herschelite/signoff.lock
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_RECORD ?= --record
 
 SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-herschelite \
-                     check-reset check-clock check-flat check-current \
+                     power-typ-tx_model power-typ-herschelite check-reset check-clock check-flat check-current \
                      check-scan-tx_model check-scan-herschelite \
                      check-floorplan-tx_model check-floorplan-herschelite handoff
-SIGNOFF_RUNS       = signoff-tx_model signoff-herschelite
+SIGNOFF_RUNS       = signoff-tx_model signoff-herschelite power-typ-tx_model power-typ-herschelite
 SIGNOFF_MAKE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 
 # Make goals of a step, where they are not the step's own name
@@ -163,10 +164,18 @@ $(addprefix signoff-step-,$(SIGNOFF_MAKE_STEPS)): signoff-step-%:
 	@$(call signoff_step,$*,$(MAKE) -S $(or $(signoff_goals.$*),$*))
 
 # These lines name no make, so that make -n prints them rather than
-# starting a sign-off run.
-$(addprefix signoff-step-,$(SIGNOFF_RUNS)): signoff-step-signoff-%:
+# starting a sign-off run. The whole runs record their figures in
+# runs/signoff.csv. The specification's power and IR targets stand at the
+# slow corner, where the whole run judges them, and a second run of those
+# checks gives the typical power.
+$(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%:
 	@$(call signoff_step,signoff-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS))
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+
+$(addprefix signoff-step-power-typ-,$(LEVELS)): signoff-step-power-typ-%:
+	@$(call signoff_step,power-typ-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only power,ir \
+	    -D power_corner=typ_1p20V_25C --out $(BUILD)/signoff/$*.power_typ)
 
 # The steps run one at a time, and -k carries on past a failed one. The
 # summary counts the step lines, and a make failure without one still fails.
@@ -178,6 +187,16 @@ signoff:
 	       /^signoff step [^ ]+: FAIL/ { failed++; names = names " " substr($$3, 1, length($$3) - 1) } \
 	       END { if (failed) print "signoff: failed steps:" names; \
 	             printf "signoff: %d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+
+# Release: the release bars on each level, after a make signoff, in
+# folders of their own so that the sign-off runs' reports stay in place.
+.PHONY: release
+release:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release \
+	    --out $(BUILD)/release/$$level || status=1; \
+	done; exit $$status
 
 # Picture of the routed chip for the README, about 500 pixels wide
 .PHONY: picture
@@ -195,4 +214,5 @@ help:
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
 	@echo "  signoff     every level to GDS, the sign-off command, the own checks and the hand-off"
+	@echo "  release     the sign-off command's release bars on each level, after make signoff"
 	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"

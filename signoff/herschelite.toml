@@ -58,9 +58,15 @@ reason = "the pads drive the specification's 10 pF board load, above their Liber
 # Power
 # The workload run of the chip bench gives the activity. The supplies are
 # fed at the core supply pads.
+# The specification's power and IR targets stand at the slow corner. A
+# second run with -D power_corner=typ_1p20V_25C gives the typical power.
+[vars]
+power_corner = "slow_1p08V_125C"
+
 [power]
 workload = "test=workload"
 mode     = "func"
+corner   = "$power_corner"
 
 # Decks
 # The chip has about 40,000 cells, so the kit's extra rules are left out as

@@ -47,7 +47,8 @@ load_ff    = 60
 [[extra_bench]]
 top      = "tx_model_tb"
 files    = ["tb/tx_model_tb.sv"]
-plusargs = ["+test=tx_stream", "+test=tx_adjacent", "+test=tx_enable", "+test=tx_reset", "+test=tx_bist"]
+plusargs = ["+test=tx_stream", "+test=tx_adjacent", "+test=tx_enable", "+test=tx_reset", "+test=tx_bist",
+            "+test=tx_bist_start"]
 
 # Modes
 [[mode]]
@@ -78,6 +79,12 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 # The partition is tested where it stands, so its activity is that of the
 # chip bench's workload run. Its supply is fed at its TopMetal1 pin straps,
 # which the chip's TopMetal2 mesh crosses every 75.6 um.
+# The specification's power and IR targets stand at the slow corner. A
+# second run with -D power_corner=typ_1p20V_25C gives the typical power.
+[vars]
+power_corner = "slow_1p08V_125C"
+
 [power]
 workload = "test=workload"
 mode     = "func"
+corner   = "$power_corner"
