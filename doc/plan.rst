@@ -418,6 +418,17 @@ sits above the frame store with its pins facing north. ``tx_model`` sits in
 the southeast next to the output pads. Macros keep a halo of at least 40 um on
 their pin edges.
 
+The seal ring and the density fill are drawn on the chip's merged GDS, with
+the partition's layout in place. ``tx_model`` is filled there by the chip's
+fill rather than at its own level, because the kit's density limits apply to
+every 800 x 800 um window and each window over the partition (1020 x 1251 um)
+also covers top-level cells, so only a fill drawn across the boundary can
+bring those windows within limits. The fill keeps the kit's spacing to every
+drawn shape of both levels, including the SRAMs' and pads' own metal, and
+stays off Metal1 to Metal4 over the SRAMs. The extracted parasitics of both
+levels are taken from the routed DEF, so they do not include the floating
+fill.
+
 8. Clock tree and power grid
 ============================
 
