@@ -375,11 +375,103 @@ all in ``clk``.
      - Pass or clearing in progress, bytes chosen
    * - ``sts_clearing``
      - out
-     - Memories being cleared after a reset or BIST. The core ignores a
-       frame-start mark meanwhile
+     - Memories being cleared after a reset or BIST, or BIST running. The
+       core ignores a frame-start mark meanwhile
    * - ``bist_start``, ``bist_done``, ``bist_fail``
      - in, out, out
-     - Its own memory BIST
+     - Its own memory BIST (section 7.2)
    * - ``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_en``, ``test_mode``
      - in, out, in, in
      - Two scan chains
+
+7.1 Reset and memory clear
+--------------------------
+
+After ``rst_n`` is released the partition writes zero into every word of both
+interleaver memories. ``sts_clearing`` and ``sts_busy`` are high and
+``in_ready`` is low from the reset up to the 1,027th rising edge of ``clk``
+after the release, at which ``sts_clearing`` falls. ``in_ready`` rises at the
+next edge. ``fix_valid``,
+``sts_fixes``, ``bist_done`` and ``bist_fail`` are low after reset.
+
+7.2 Memory BIST
+---------------
+
+A test starts at the first rising edge of ``clk`` that samples ``bist_start``
+high after a reset or after an edge that sampled it low. A level held high
+therefore starts one test, and a level held through the release of ``rst_n``
+starts it at the first edge. A start while a test runs is ignored. The test
+runs March C- on both interleaver macros through their BIST ports, in the
+phases below, and ``in_ready`` is low and ``sts_clearing`` high throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - Action
+   * - Halt
+     - 4
+     - Functional accesses and the memory clear stop
+   * - Enter
+     - 3
+     - BIST_EN rises, and the wrappers hold the functional enables low
+   * - March
+     - 10,240
+     - Six elements over 1,024 words, four of them with a read and a write,
+       one operation a cycle
+   * - Drain
+     - 5
+     - The last reads are compared
+   * - Leave
+     - 5
+     - BIST_EN falls, and the wrappers release the functional enables two
+       cycles later
+   * - Total
+     - 10,257
+     -
+
+``bist_done`` falls at the start edge and rises at the 10,257th rising edge of
+``clk`` after it. It stays high until the next test starts or ``rst_n`` falls.
+``bist_fail`` is cleared at the start edge and set by the first read that
+differs from the value written. Every compare ends in the drain phase, so
+``bist_fail`` is final when ``bist_done`` rises, and it holds until the next
+start or reset.
+
+The memories are cleared after the test as after a reset. ``sts_clearing`` is
+low in the one cycle after the edge at which ``bist_done`` rises, high from the
+next edge, and falls 1,027 edges later. ``in_ready`` stays low in that cycle.
+The test leaves the interleaver's branch counter and FIFO pointers where the
+stream stopped, which section 7.4 covers.
+
+7.3 Datapath clock
+------------------
+
+The input register, randomizer, RS encoder and predictor run on a gated copy
+of ``clk``. The gated clock pulses at a rising edge of ``clk`` when that edge or
+one of the 31 before it samples ``cfg_enable`` or ``sts_clearing`` high, and
+stays low at every other edge. The clock therefore stops 31 cycles after
+``cfg_enable`` falls, once no clear or BIST runs, and restarts at the edge
+that samples either high again. Bytes accepted before ``cfg_enable`` falls
+need 25 of the 31 pulses to leave the partition in the worst case, a packet's
+last data byte followed by its 20 parity bytes. ``scan_en`` or ``test_mode``
+high keeps the clock running. The gated clock reaches no port.
+
+7.4 Integration
+---------------
+
+The partition's BIST and the clear after it reset neither the interleaver's
+branch counter nor its ring of FIFO pointers. After a stream that stopped
+inside an interleaver rotation, a group that followed would be interleaved out
+of step with the exciters, and other initialization bytes chosen than after a
+fresh start. The chip must therefore reset the partition before and after
+each of its tests. The chip's memory BIST controller (``memory_bist``) does so
+with ``hold_tx``, which the clock and reset unit (``clock_reset``) turns into
+the partition's ``rst_n`` (``tx_rst_n``) through a reset synchronizer of its
+own. The controller raises ``hold_tx`` for eight cycles, pulses ``bist_start``
+eight cycles after it falls, and raises it for eight cycles again once it has
+taken the rising edge of ``bist_done``. The core datapath stays in reset
+throughout, so the partition's input is idle. The bist run of the chip
+testbench starts a test in the middle of the model's pass over a group and a
+second one as soon as the first is done, and then matches the traffic that
+follows from a fresh start.

@@ -234,6 +234,15 @@ parity byte of that packet that leaves later is corrected by the difference
 times its column of the RS parity matrix. State update, byte choice and parity
 correction take one cycle.
 
+The model clears both interleaver memories after every reset and tests them
+with its own March C- BIST on request. Its input register, randomizer, RS
+encoder and predictor run on a gated clock, which runs while ``cfg_enable`` is
+high or a clear or test is in progress and stops once the bytes already
+accepted have left. The BIST leaves the interleaver's pointers where the
+stream stopped, so the chip resets the model before and after each test. The
+cycle counts and the rule for the integrating chip are given in the interface
+document (Herschelite-MHPP interface, section 7).
+
 The exciters must clear their interleaver and trellis state at the same field
 as the model after a model reset. The chip cannot enforce this, and it stands
 as an open system rule.
@@ -361,7 +370,8 @@ The three modes are listed below.
 
 Scan enters on ``ts_main_data[7:0]`` and leaves on ``ts_out_data[7:0]`` in
 eight chains, two of which run through ``tx_model``. Clock gates are
-``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and in ``tx_model`` on
+``scan_en`` or ``test_mode``.
 
 6. Package and board timing
 ===========================
