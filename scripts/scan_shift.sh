@@ -137,6 +137,7 @@ MODELS=(
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+  "$ROOT/tb/bondpad_70x70.v"
 )
 for model in "${MODELS[@]}"; do
   [ -f "$model" ] || cannot_run "missing cell model $model"
