@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 -include makefiles/checks.mk
+include makefiles/sheets.mk
 include tests/check_floorplan.mk
 include makefiles/scan.mk
 include makefiles/handoff.mk
