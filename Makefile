@@ -131,7 +131,8 @@ check:
 # ----------------------------------------------------------------------------
 # Every level to GDS, the partition with its views first, then the sign-off
 # command whole on each level, the project's own checks on the signed-off
-# layouts, and the hand-off views. Every step runs, whatever failed before
+# layouts, the pad list, board-timing sheet and clock report generated from
+# them, and the hand-off views. Every step runs, whatever failed before
 # it, and the run ends non-zero if any step failed. The sign-off command
 # waits for a lock, so that one whole run at a time is in progress on the
 # machine.
@@ -142,7 +143,8 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-herschelite \
                      power-typ-tx_model power-typ-herschelite check-reset check-clock check-flat check-current \
                      check-scan-tx_model check-scan-herschelite \
-                     check-floorplan-tx_model check-floorplan-herschelite handoff
+                     check-floorplan-tx_model check-floorplan-herschelite \
+                     doc-pads doc-board-timing doc-clock handoff
 SIGNOFF_RUNS       = signoff-tx_model signoff-herschelite power-typ-tx_model power-typ-herschelite
 SIGNOFF_MAKE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 

@@ -169,14 +169,15 @@ against the specification as it now stands.
    * - 16
      - Scan capture is timed in no mode, so crossings between the clock
        domains can race when every domain runs on ``clk``.
-     - Still open
+     - Fixed
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, every domain on
        ``clk`` at the 50 ns shift rate, no crossing exceptions) is
-       constrained. The sign-off command's locked limits name only the
-       functional, shift and BIST modes, so capture is timed by the project's
-       flat timing. At placement its worst flop-to-flop hold was +0.48 ns
-       slow and +0.17 ns fast, with setup far inside the period.
-     - Flat timing in capture mode on the routed chip (not run yet).
+       constrained and is a mode of the chip's sign-off, whose limits name
+       it. The layout flow repairs hold in that mode on the global routes,
+       which closed a hold miss of 0.262 ns at the reset synchronizers'
+       removal check.
+     - Sign-off timing of the capture mode at every corner, and the
+       project's flat timing of both levels in that mode (runs 23 and 24).
    * - 17
      - The main-service source and the slot scheduler had no common M/H frame
        start.

@@ -116,3 +116,23 @@ decided something.
      - 0
      - 0.606
      - ``23_chip_fill_and_capture.rst``
+   * - 24
+     - herschelite
+     - whole sign-off with capture mode, rebuilt from the committed scripts
+     - +1.560 (sign-off)
+     - 0
+     - +0.188 (slow), +0.047 (fast), sign-off, every mode
+     - 0
+     - 0
+     - 0.606
+     - ``24_chip_capture_mode.rst``
+   * - 25
+     - tx_model
+     - whole sign-off, SIGNOFF PASS
+     - +3.108 (sign-off)
+     - 0
+     - +0.224 (slow), +0.046 (fast), sign-off
+     - 0
+     - 0
+     - 0.138
+     - ``25_tx_model_signoff.rst``

@@ -7,15 +7,15 @@ herschelite,cell_area_um2,606026
 herschelite,core_area_um2,9.14458e+06
 herschelite,die_area_um2,1.40625e+07
 herschelite,excepted_endpoints,958
-herschelite,exceptions,15
+herschelite,exceptions,17
 herschelite,hold_slack_ns,0.046693
 herschelite,max_delays_ns,48.76
 herschelite,multicycles,6
 herschelite,period_ns,11.76
-herschelite,power_mw,27.1795
+herschelite,power_mw,22.921
 herschelite,setup_slack_ns,1.56049
 herschelite,synth_cells,24965
-herschelite,timed_endpoints,47243
+herschelite,timed_endpoints,64665
 herschelite,wire_length_um,2.83114e+06
 tx_model,bench_build_cycles_half,93195
 tx_model,bench_build_cycles_mixed,93195
@@ -28,7 +28,7 @@ tx_model,excepted_endpoints,0
 tx_model,exceptions,5
 tx_model,hold_slack_ns,0.046025
 tx_model,period_ns,11.76
-tx_model,power_mw,4.62
+tx_model,power_mw,3.75948
 tx_model,setup_slack_ns,3.10809
 tx_model,synth_cells,5326
 tx_model,timed_endpoints,12803
