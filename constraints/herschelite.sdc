@@ -122,8 +122,9 @@ set_input_delay -clock ts_ens_clk -min 2.0  $ens_in
 # Outside shift mode the main-service data pins reach clk registers only
 # through the scan inputs of the chain heads, which scan_en holds off in
 # functional and BIST use. Those heads are timed in shift mode, where the
-# pins are inputs of clk. Here they keep the bound of one TS clock period,
-# counted from the pin, in place of the core period of the other crossings.
+# pins are inputs of clk. Here they keep a bound of one TS clock period from
+# the TS clock edge, the board's 15 ns included, in place of the core period
+# of the other crossings.
 set_max_delay 37.0 -ignore_clock_latency -from [get_ports {ts_main_data[*]}] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
@@ -141,9 +142,10 @@ set_output_delay -clock ts_out_clk -min 0.0  $ts_out
 set_multicycle_path -setup -start 3 -from [get_clocks clk] -to [get_clocks ts_out_clk]
 set_multicycle_path -hold  -start 3 -from [get_clocks clk] -to [get_clocks ts_out_clk]
 
-# The forwarded clock's own port is bounded to one core period from its
-# divider edge, so that data launched one period after that edge always
-# trail the clock at the pins.
+# The forwarded clock's port is the source of ts_out_clk, so this delay
+# makes no check of its own. It keeps the port constrained, and the
+# board-timing sheet gives the clock's delay to its pin. The data, launched
+# one core period after the divider edge, trail it.
 set_output_delay -clock clk 0.0 [get_ports ts_out_clk]
 
 # ----------------------------------------------------------------------------
