@@ -139,6 +139,9 @@ check:
 SIGNOFF_LOCK   ?= /var/cache/herschelite/signoff.lock
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
+# A comma inside a call's argument would split it, so the list of the
+# typical-corner checks is held in a variable.
+SIGNOFF_TYPICAL_CHECKS := power,ir
 
 SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-herschelite \
                      power-typ-tx_model power-typ-herschelite check-reset check-clock check-flat check-current \
@@ -177,7 +180,7 @@ $(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%:
 
 $(addprefix signoff-step-power-typ-,$(LEVELS)): signoff-step-power-typ-%:
 	@$(call signoff_step,power-typ-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only power,ir \
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TYPICAL_CHECKS) \
 	    -D power_corner=typ_1p20V_25C --out $(BUILD)/signoff/$*.power_typ)
 
 # The steps run one at a time, and -k carries on past a failed one. The
@@ -185,7 +188,7 @@ $(addprefix signoff-step-power-typ-,$(LEVELS)): signoff-step-power-typ-%:
 signoff:
 	@set -o pipefail; \
 	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-step-,$(SIGNOFF_STEPS)) 2>&1 | \
-	  awk '{ print } \
+	  awk '{ print; fflush() } \
 	       /^signoff step [^ ]+: PASS/ { passed++ } \
 	       /^signoff step [^ ]+: FAIL/ { failed++; names = names " " substr($$3, 1, length($$3) - 1) } \
 	       END { if (failed) print "signoff: failed steps:" names; \
