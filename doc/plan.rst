@@ -485,6 +485,58 @@ Metal5 straps cross the macros' Metal4 supply pins. The static IR-drop limit
 of 3% per rail is shared as 2.0% at ``herschelite``, fed at its supply pads,
 and 1.0% inside ``tx_model``, fed at its TopMetal1 pins.
 
+The workload's power and the static drop per rail are given below at the
+slow corner, where the specification's targets stand, and at the typical
+corner, from the sign-off runs of run 27. The chip's macro group holds its
+eight SRAMs and ``tx_model``, which the chip counts at the figure of the
+partition's own whole run, taken at the slow corner, in both columns. With
+the partition's typical figure the chip's typical total would be about
+27.2 mW, an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow, chip
+     - Slow, ``tx_model``
+     - Typical, chip
+     - Typical, ``tx_model``
+   * - Clock network (mW)
+     - 4.33
+     - 0.86
+     - 5.38
+     - 1.07
+   * - Sequential (mW)
+     - 8.82
+     - 1.86
+     - 10.98
+     - 2.29
+   * - Combinational (mW)
+     - 0.39
+     - 0.10
+     - 0.46
+     - 0.12
+   * - Macros (mW)
+     - 4.60
+     - 0.95
+     - 4.75
+     - 1.14
+   * - Pads (mW)
+     - 3.91
+     - 0
+     - 4.76
+     - 0
+   * - Total (mW)
+     - 22.06
+     - 3.76
+     - 26.32
+     - 4.62
+   * - Static drop, VDD and VSS
+     - 0.46%, 0.50%
+     - 0.027%, 0.023%
+     - 0.44%, 0.48%
+     - 0.028%, 0.024%
+
 9. Measured size
 ================
 

@@ -13,7 +13,7 @@ HANDOFF_MISSING  := $(HANDOFF_DIR)/missing.txt
 HANDOFF_LEVELS  := tx_model herschelite
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift bist
-HANDOFF_COMMIT  := $(shell cd $(HANDOFF_ROOT) && git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell cd $(HANDOFF_ROOT) && git diff --quiet HEAD 2>/dev/null || echo "+modified")
+HANDOFF_COMMIT  := $(shell cd $(HANDOFF_ROOT) && git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell cd $(HANDOFF_ROOT) && git diff --quiet HEAD -- . ':!doc' ':!runs' 2>/dev/null || echo "+modified")
 
 # The partition's timing views are named by corner role in the build.
 view_role.slow_1p08V_125C = slow

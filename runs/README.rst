@@ -136,3 +136,23 @@ decided something.
      - 0
      - 0.138
      - ``25_tx_model_signoff.rst``
+   * - 26
+     - both
+     - first make signoff; whole runs PASS, typical-corner steps failed
+     - +1.560 (sign-off)
+     - 0
+     - +0.188 (slow), +0.047 (fast), sign-off
+     - 0
+     - 0
+     - 0.606
+     - ``26_first_make_signoff.rst``
+   * - 27
+     - both
+     - make signoff end to end, release bars
+     - +1.560 chip, +3.108 ``tx_model`` (sign-off)
+     - 0
+     - +0.047 chip, +0.046 ``tx_model`` (fast), sign-off
+     - 0
+     - 0
+     - 0.606 chip, 0.138 ``tx_model``
+     - ``27_release.rst``

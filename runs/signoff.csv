@@ -12,7 +12,7 @@ herschelite,hold_slack_ns,0.046693
 herschelite,max_delays_ns,48.76
 herschelite,multicycles,6
 herschelite,period_ns,11.76
-herschelite,power_mw,22.921
+herschelite,power_mw,22.0605
 herschelite,setup_slack_ns,1.56049
 herschelite,synth_cells,24965
 herschelite,timed_endpoints,64665

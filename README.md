@@ -12,82 +12,98 @@ sequence. The chip holds about 30,000 standard cells, ten SRAM macros and a
 
 ![Routed chip](doc/herschelite_routed.png)
 
-The picture shows the routed chip of run 21 (`runs/README.rst`), without its
-supply grid: the frame store in the southwest, the group memory along the
-north edge, the SCCC block above the frame store and `tx_model` in the
-southeast.
+The picture shows the routed chip that runs 24 and run 27 judged
+(`runs/README.rst`), without its supply grid: the frame store in the
+southwest, the group memory along the north edge, the SCCC block above the
+frame store and `tx_model` in the southeast.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at 85 MHz.
-The partition's whole sign-off run ends SIGNOFF OPEN, with only its mutant
-score open. The chip's first whole sign-off run (run 22) passed 28 checks,
-LVS among them, and failed DRC on the density-fill rules alone and the
-record check, which needs a run with ``--record``. Each miss stands in
-`signoff/pending`. The figures below come from the sign-off command unless a
-row says otherwise.
+Both levels are signed off. `make signoff` of commit f40d1a0, from a clean
+checkout, gave SIGNOFF PASS at `tx_model` and at `herschelite` in the func,
+shift, bist and capture modes at every corner, and every check of the
+project's own passed (run 27). `signoff/pending` is empty. The release bars
+of the sign-off command fail at `tx_model` on its mutant score alone,
+because at a release only the chip bench counts (Open, below).
+The release run of the chip had not ended when this was written.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 | +1.559 ns chip, +3.108 ns `tx_model`; +1.084 ns flat over both levels | chip sign-off timing (run 21), `tx_model` sign-off (run 11), own flat timing |
-| Hold at the slow and fast corners | slack >= 0 | chip +0.190 ns slow, +0.010 ns fast; `tx_model` +0.224 ns slow, +0.046 ns fast | runs 21 and 11 |
-| Insertion delay, clock pad to every sink | <= 3.5 ns | 3.156 ns at the slow corner over both levels | own clock report, run 20 |
-| Clock skew | <= 0.7 ns | 0.317 ns over every flop group and macro of both levels, slow corner | own clock report, run 20 |
-| Hold buffers | < 10% of cell area | 2.08% (2.38% chip, 0.76% `tx_model`) | own clock report, run 20 |
-| Starting utilization | 53% | 53.0% chip, 53.3% `tx_model` | runs 04 and 01 |
-| Die | square | 3750 x 3750 um, core 3024 x 3024 um | run 04 |
-| Static IR drop | <= 3% per rail (2.0% chip, 1.0% `tx_model`) | chip 0.46% VDD, 0.50% VSS; `tx_model` 0.028% VDD, 0.024% VSS | sign-off runs |
-| Current density | within the technology LEF | worst 0.169 of the limit (TopMetal1, VSS) | own current-density check on the chip's sign-off currents |
+| Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 in every mode | chip +1.560 ns (func and bist), +11.22 ns (shift), +12.05 ns (capture); `tx_model` +3.108 ns; +1.085 ns flat over both levels | sign-off of each level; own flat timing |
+| Hold at the slow and fast corners | slack >= 0 in every mode | chip +0.188 ns slow, +0.047 ns fast in func, shift, bist and capture; `tx_model` +0.224 ns slow, +0.046 ns fast; flat +0.189 and +0.046 ns | sign-off; own flat timing |
+| Insertion delay, clock pad to every sink | <= 3.5 ns | 3.158 ns slow, 1.429 ns fast, over both levels | own clock report |
+| Clock skew | <= 0.7 ns | 0.322 ns slow, 0.169 ns fast, over every flop and macro clock pin of both levels | own clock report |
+| Hold buffers | < 10% of cell area | 2.09% (2.40% chip, 0.76% `tx_model`) | own clock report |
+| Starting utilization | 53% | 53.0% chip, 53.3% `tx_model` at the floorplan | runs 04 and 01 |
+| Die | square, at most 3750 x 3750 um chip and 1020.48 x 1251.18 um `tx_model` | 3750 x 3750 um (core 3024 x 3024 um); 1020.48 x 1251.18 um | sign-off goals |
+| Static IR drop at the slow corner | <= 3% per rail (2.0% chip, 1.0% `tx_model`) | chip 0.48% VDD, 0.52% VSS; `tx_model` 0.027% VDD, 0.023% VSS | sign-off ir |
+| Current density | within the technology LEF | worst 0.159 of the limit (TopMetal1, VSS) | own current-density check |
+| Power, workload at the slow corner | none | 22.9 mW chip, of which 3.76 mW in `tx_model` (26.3 mW and 4.62 mW at the typical corner) | sign-off power |
 | Frame encoding time | <= 25,500 cycles | 11,739 cycles (`FIGURE encode_cycles`) | bench run `workload` |
-| Emitted packets against the model | byte-identical | every packet of every run | bench, all 11 runs |
-| Cells | about 32,000 | 30,343 standard cells at synthesis (25,018 chip, 5,325 `tx_model`), `LANES` = 2 | synthesis |
-| DRC, LVS | clean | chip LVS clean, DRC clean but for 8,636 fill-spacing and 28 fill-coverage markers; `tx_model` both clean | runs 22 and 11 |
-| Sign-off | SIGNOFF PASS at every level | `tx_model` OPEN (mutants); chip FAIL (fill rules, record) | runs 11 and 22 |
+| Emitted packets against the model | byte-identical | every packet of every bench run, on RTL and netlists | sign-off bench and gatesim |
+| Cells | about 32,000 | 30,291 standard cells at synthesis (24,965 chip, 5,326 `tx_model`), `LANES` = 2 | sign-off size |
+| DRC, LVS | clean, no waiver | clean at both levels, density fill included | sign-off drc and lvs |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; release bars: `tx_model` FAIL (mutants), `herschelite` not ended | run 27 |
 
-The layouts were made from the scripts of commit 53c8059, except that the
-chip's clock trunk script was edited after the routed layout that run 22
-judged. `make signoff` has not yet been run end to end from a clean
-checkout. The run records in `runs/` give each run's own report lines.
+Every figure without another run named comes from run 27, the
+`make signoff` of commit f40d1a0 from a clean checkout, whose layouts are
+byte for byte those of runs 24 and 25. The run records in `runs/` give each
+run's own report lines.
 
 ### Closed
 
-- Specification, interface and design review documents (`doc/`), with the
-  reference model and its generated cases (`model/`, `tests/cases/`).
+- Specification, interface, design review, pad list, board-timing sheet,
+  clock report and integration notes (`doc/`), with the reference model and
+  its generated cases (`model/`, `tests/cases/`). The pad list, board-timing
+  sheet and clock report are generated from the signed-off layouts.
 - Full RTL of both levels with all ten SRAMs at their mission sizes. RTL
   freeze is declared in the plan (section 10).
 - The self-checking chip testbench (`tb/`), whose eleven runs pass on the RTL
-  and on both netlists from random starts, with 28 of 30 mutants caught and
-  99% line coverage, and the partition's own bench.
-- Constraints by mode (func, shift, bist) for both levels, and a capture
-  mode timed by the project's flat timing.
+  and on both netlists, with 28 of 30 mutants caught and 99% line coverage,
+  and the partition's own bench, with which 26 of the partition's 30 mutants
+  are caught.
+- Constraints by mode (func, shift, bist and capture) for both levels, each
+  exception with its reason.
 - Synthesis, floorplan, pad ring, macro placement, power grid, scan swap and
-  stitch, clock root, trunk and tree, routing, seal ring and fill of both
-  levels.
+  stitch, clock root, trunk and tree, routing, hold repair in the test
+  modes, seal ring and fill of both levels, rebuilt by `make signoff`.
 - The project's own checks, each shown to fail on a bad input: equivalence
   of the placed netlists, the four-state reset simulation, the scan shift
   through all eight chains, the floorplan and scan check, the clock report,
-  flat timing and current density.
+  flat timing in every mode, current density, the pad list and the
+  board-timing sheet.
+- Hand-off views of both levels by `make handoff` (GDS, LEF, Liberty per
+  corner, netlist, SPEF per corner, SDC per mode) with a manifest.
 
 ### Open
 
-- The chip's density fill: its shapes come closer than 0.42 um to drawn
-  metal in places, and some 800 um windows over the SRAMs and the partition
-  stay under 25% coverage (`herschelite:drc` rows in `signoff/pending`).
-- `herschelite:levels` follows the partition's open mutant score, and
-  `herschelite:record` needs a whole run with `--record`.
-- `tx_model:mutants` in `signoff/pending`: 25 of 30 mutants are caught with
-  the partition's own bench, against 26. Four of the survivors change no port
-  for any legal input and one changes only the BIST length.
-- `flat_timing_capture` in `signoff/pending`: the capture mode misses hold by
-  0.262 ns at the slow corner on the reset synchronizers' removal check.
-  The sign-off command's locked limits do not name a capture mode, so it is
-  timed by the project's flat timing alone (design review, case 16).
+- The release bars fail at `tx_model` on its mutants alone: at a release
+  only the chip bench counts, and it catches 23 of the partition's 30
+  mutants, against 26. Mutants 10, 11 and 18 change only the length of the
+  partition's BIST and its done flag after a reset, which the chip cannot
+  show at its pins, because its own March test runs longer and it ends its
+  BIST after both. Mutants 2, 19 and 26 change no port for any input that
+  the specification allows, and 24 keeps the datapath clock running, which
+  reaches no port (run 26).
+- The datapath clock's stop rule of the interface (section 7.3) is checked
+  by no bench, since the benches do not reach inside the design.
 - The exciters must clear their interleaver and trellis state at the same
-  field as `tx_model` after its reset, which the chip cannot enforce (design
-  review, case 14).
-- A BIST of the partition alone, without the reset that the chip always
-  gives around it, can leave its interleaver out of step with a fresh start.
-  No chip run reaches it.
+  field as `tx_model` after its reset, which the chip cannot enforce
+  (design review, case 14, and the integration notes, section 4).
+- The density fill is drawn on the GDS alone, so the extracted parasitics of
+  both levels leave out its coupling.
+- The clock report's fast-corner figures at the SRAM clock pins rest on the
+  kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
+  I/O cells was simulated.
+- The chip's DRC marker files hold 807 Pad.fR markers where each bond pad
+  meets its I/O cell, and five Metal2 width and spacing markers on 5 nm
+  jogs of the partition's own routing, which the sign-off command does not
+  count, the first in the kit's pads and the second inside the partition,
+  whose own run shows none (run 23). They are not resolved.
+- In the board-timing sheet the tightest margin is the hold of `spi_mosi`
+  at the fast corner, 0.10 ns, and `ts_out_data[5]` carries 14 hold delay
+  cells on its scan-out path, which take about 7 ns of its functional setup
+  margin; both meet their budgets.
 
 ## Build and test
 
@@ -103,9 +119,14 @@ through placement with the placement checks, the floorplan and scan check,
 the equivalence check and the early sign-off runs, and ends with a line of
 passed and failed steps. Other targets are listed by `make help`.
 
-`make signoff` takes both levels to GDS and runs the sign-off command on
-each. `build/` holds every generated file and may be a link to a larger
-disk.
+`make signoff` takes both levels to GDS, runs the sign-off command whole on
+each with `--record`, runs the power and IR checks again at the typical
+corner, runs the project's own checks on the signed-off layouts,
+regenerates the pad list, board-timing sheet and clock report into `doc/`,
+and collects the hand-off views into `build/handoff` (`make handoff`). It
+ends with a count of passed and failed steps. `make release` then applies
+the sign-off command's release bars to each level. `build/` holds every
+generated file and may be a link to a larger disk.
 
 ## Tools
 
@@ -116,7 +137,8 @@ The project needs the installed tools below.
 - The synthesis tool, the router, the simulator and the equivalence checker
   that the team uses. Their versions, and which tool runs each step, are in
   `tools/README.rst`, and every file that names them is in `tools/`.
-- OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD (pictures),
+- OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD (pictures,
+  chip views, pad list, board-timing sheet),
   KLayout (GDS merge), Verilator and Python 3 with pytest.
 
 ## Layout of the repository
@@ -124,13 +146,13 @@ The project needs the installed tools below.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | Chip testbench and the reset check |
+| `tb/` | Chip testbench, the partition's bench, the reset and scan shift benches |
 | `model/` | Python reference model and the case generator |
 | `tests/` | Generated cases and hand-made bad inputs of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout settings and scripts by level |
-| `scripts/` | Scan, floorplan, picture and own check scripts |
-| `signoff/` | Sign-off configurations and the locked limits |
-| `doc/` | Specification, interface and design review |
+| `scripts/` | Scan, fill, floorplan, picture, document generators and own check scripts |
+| `signoff/` | Sign-off configurations, the specification's limits and the pending list |
+| `doc/` | Specification, interface, design review, pad list, board timing, clock report, integration notes |
 | `runs/` | Table of layout runs and their records |
 | `tools/` | Everything that names the team's own tools |
