@@ -295,8 +295,9 @@ already synchronized to ``clk``.
 VDD and VSS reach the block only on its TopMetal1 straps, which run
 north-south over nearly its whole height. There are 14 for VDD and 15 for
 VSS, each 2.2 um wide, at a pitch of 75.6 um per net, and the chip's
-TopMetal2 straps cross them every 75.6 um. The static IR-drop limit of 3% per rail is shared between the
-two levels as the table below gives, with the last sign-off figures.
+TopMetal2 straps cross them every 75.6 um. The static IR-drop limit of 3%
+per rail is shared between the two levels as the table below gives, with
+the sign-off figures at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -310,12 +311,12 @@ two levels as the table below gives, with the last sign-off figures.
      - 2.0%
      - its supply pads
      - 0.46% VDD, 0.50% VSS
-     - 23
+     - 27
    * - ``tx_model``
      - 1.0%
      - its TopMetal1 straps
-     - 0.028% worst rail
-     - 11
+     - 0.027% VDD, 0.023% VSS
+     - 27
 
 The partition's figure is taken with the supply fed along the whole of each
 strap, so the chip's own drop at the straps adds to it.
