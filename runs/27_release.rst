@@ -52,7 +52,15 @@ does not count at a release (run 26 has the report's lines). A release run
 of the chip from commit 2b0c808, started beside the whole run of this
 ``make signoff``, was killed by the kernel for want of memory after 43
 minutes, with every check up to then passed. The chip's release run from
-commit f40d1a0 runs alone, and had not ended when this was written.
+commit f40d1a0 then ran alone and passed in 60 minutes.
+
+.. code-block:: text
+
+   PASS  lvs          26 of 26 items passed, 2953 s
+   PASS  drc          3 of 3 items passed, 3596 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS herschelite: 31 passed; not applicable: frozen, rebuilt, faults
 
 The main figures of the run are below.
 

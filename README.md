@@ -24,8 +24,8 @@ checkout, gave SIGNOFF PASS at `tx_model` and at `herschelite` in the func,
 shift, bist and capture modes at every corner, and every check of the
 project's own passed (run 27). `signoff/pending` is empty. The release bars
 of the sign-off command fail at `tx_model` on its mutant score alone,
-because at a release only the chip bench counts (Open, below).
-The release run of the chip had not ended when this was written.
+because at a release only the chip bench counts (Open, below). They pass
+at `herschelite`, whose levels check reads the partition's whole run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,14 +36,14 @@ The release run of the chip had not ended when this was written.
 | Hold buffers | < 10% of cell area | 2.09% (2.40% chip, 0.76% `tx_model`) | own clock report |
 | Starting utilization | 53% | 53.0% chip, 53.3% `tx_model` at the floorplan | runs 04 and 01 |
 | Die | square, at most 3750 x 3750 um chip and 1020.48 x 1251.18 um `tx_model` | 3750 x 3750 um (core 3024 x 3024 um); 1020.48 x 1251.18 um | sign-off goals |
-| Static IR drop at the slow corner | <= 3% per rail (2.0% chip, 1.0% `tx_model`) | chip 0.48% VDD, 0.52% VSS; `tx_model` 0.027% VDD, 0.023% VSS | sign-off ir |
+| Static IR drop at the slow corner | <= 3% per rail (2.0% chip, 1.0% `tx_model`) | chip 0.46% VDD, 0.50% VSS; `tx_model` 0.027% VDD, 0.023% VSS | sign-off ir |
 | Current density | within the technology LEF | worst 0.159 of the limit (TopMetal1, VSS) | own current-density check |
-| Power, workload at the slow corner | none | 22.9 mW chip, of which 3.76 mW in `tx_model` (26.3 mW and 4.62 mW at the typical corner) | sign-off power |
+| Power, workload at the slow corner | none | 22.1 mW chip, including 3.76 mW of `tx_model`; 26.3 mW and 4.62 mW at the typical corner (plan, section 8) | sign-off power |
 | Frame encoding time | <= 25,500 cycles | 11,739 cycles (`FIGURE encode_cycles`) | bench run `workload` |
 | Emitted packets against the model | byte-identical | every packet of every bench run, on RTL and netlists | sign-off bench and gatesim |
 | Cells | about 32,000 | 30,291 standard cells at synthesis (24,965 chip, 5,326 `tx_model`), `LANES` = 2 | sign-off size |
 | DRC, LVS | clean, no waiver | clean at both levels, density fill included | sign-off drc and lvs |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; release bars: `tx_model` FAIL (mutants), `herschelite` not ended | run 27 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; release bars: `tx_model` FAIL (mutants), `herschelite` PASS | run 27 |
 
 Every figure without another run named comes from run 27, the
 `make signoff` of commit f40d1a0 from a clean checkout, whose layouts are
