@@ -45,6 +45,13 @@ at `herschelite`, whose levels check reads the partition's whole run.
 | DRC, LVS | clean, no waiver | clean at both levels, density fill included | sign-off drc and lvs |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; release bars: `tx_model` FAIL (mutants), `herschelite` PASS | run 27 |
 
+At the slow corner the chip's workload power of 22.1 mW splits into
+4.33 mW of clock network, 8.82 mW sequential, 0.39 mW combinational,
+4.60 mW in the macros (the SRAMs and `tx_model`) and 3.91 mW in the pads.
+At the typical corner the chip takes 26.3 mW, and the static drop is 0.44%
+on VDD and 0.48% on VSS. The plan (section 8) gives both corners by group
+and level (run 27).
+
 Every figure without another run named comes from run 27, the
 `make signoff` of commit f40d1a0 from a clean checkout, whose layouts are
 byte for byte those of runs 24 and 25. The run records in `runs/` give each
