@@ -1,5 +1,5 @@
 # ============================================================================
-# docs.mk : pad list from the routed chip, failing cases
+# docs.mk : pad list, its failing cases, pad rule probe
 # ============================================================================
 
 DOCS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -60,3 +60,39 @@ pads-bad:
 	@$(call pads_case,removed)
 	@$(call pads_case,swapped)
 	@rm -f $(PADS_BAD)/removed.def $(PADS_BAD)/swapped.def
+
+# ----------------------------------------------------------------------------
+# Pad exit-length rule on the kit's own pad pairs
+# ----------------------------------------------------------------------------
+# Each I/O cell of the ring is paired with the flow's bond pad and with the
+# kit's bond pad cell, and the kit's pad rules run on each pair alone. The
+# counts show which markers of the chip's deck come from the pairs
+# themselves.
+PROBE_DIR   := $(DOCS_ROOT)/build/pad_probe
+PROBE_DRC   := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+PROBE_KLAYOUT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout
+
+# Markers by rule in one report: name, then each rule with its count
+define probe_tally_text
+import collections, re, sys
+text = open(sys.argv[2]).read()
+rules = collections.Counter(re.findall(r"<item>.*?<category>'?([^<']+)'?</category>", text, re.S))
+if sum(rules.values()) != text.count("<item>"):
+    sys.exit("pad-rule-probe: unparsed items in " + sys.argv[2])
+total = sum(rules.values())
+print("%-28s %4d  %s" % (sys.argv[1], total, " ".join("%s=%d" % item for item in sorted(rules.items()))))
+endef
+export probe_tally = $(probe_tally_text)
+
+.PHONY: pad-rule-probe
+pad-rule-probe:
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	@PROBE_DIR=$(PROBE_DIR) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PROBE_KLAYOUT) \
+	  klayout -n sg13g2 -zz -r $(DOCS_ROOT)/scripts/pad_rule_probe.py > $(PROBE_DIR)/build.log 2>&1
+	@for gds in $(PROBE_DIR)/*.gds; do \
+	  name=$$(basename $$gds .gds); \
+	  $(or $(PYTHON_EXE),python3) $(PROBE_DRC) --path=$$gds --topcell=probe --table=pad \
+	    --run_dir=$(PROBE_DIR)/$$name > $(PROBE_DIR)/$$name.log 2>&1; \
+	  ls $(PROBE_DIR)/$$name/*.lyrdb > /dev/null || exit 1; \
+	  $(or $(PYTHON_EXE),python3) -c "$$probe_tally" $$name $(PROBE_DIR)/$$name/*.lyrdb || exit 1; \
+	done
