@@ -251,6 +251,16 @@ def build_frames(packets, registers, hold_line):
 INIT_BY_PACKET = {m // group.SEGMENT: m % group.SEGMENT for m in group.INIT_POSITIONS}
 
 
+class FeedPacket:
+    """One packet as the transmitter model's input port receives it."""
+
+    def __init__(self, data, field_start, group_packet=None, init_index=None):
+        self.data = list(data)
+        self.field_start = field_start
+        self.group_packet = group_packet
+        self.init_index = init_index
+
+
 class Result:
     def __init__(self):
         self.output = []
@@ -262,6 +272,8 @@ class Result:
         self.mark_packet = None
         self.ens_packets = 0
         self.main_packets = 0
+        self.feed = []
+        self.fixes = []
 
 
 def schedule(packets, registers, groups, hold_lines, result):
@@ -312,6 +324,7 @@ def schedule(packets, registers, groups, hold_lines, result):
         else:
             data = NULL_PACKET[1:] if placeholder else packet[1:]
             if tx is not None:
+                result.feed.append(FeedPacket(data, position % FIELD_PACKETS == 0))
                 tx.push_packet(data, position % FIELD_PACKETS == 0)
 
         pulse = counting and position == 0
@@ -325,10 +338,14 @@ def _emit_group(tx, source, position, result):
     image = source.image()
     serial = len(result.emitted)
     for k in range(group.PACKETS):
-        tx.push_packet(group.packet(image, k), (position + k) % FIELD_PACKETS == 0,
-                       (serial, k), INIT_BY_PACKET.get(k))
+        data = group.packet(image, k)
+        field_start = (position + k) % FIELD_PACKETS == 0
+        init_index = INIT_BY_PACKET.get(k)
+        result.feed.append(FeedPacket(data, field_start, k, init_index))
+        tx.push_packet(data, field_start, (serial, k), init_index)
     fixes = tx.take_fixes()
     assert len(fixes) == len(group.INIT_POSITIONS)
+    result.fixes += fixes
     for (owner, k), j, value in fixes:
         assert owner == serial
         image[k * group.SEGMENT + j] = value

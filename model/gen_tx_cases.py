@@ -7,6 +7,8 @@ import os
 import random
 import sys
 
+import chip
+import gen_cases
 import group
 import txmodel
 
@@ -22,6 +24,17 @@ INIT_BY_PACKET = {m // group.SEGMENT: m % group.SEGMENT for m in group.INIT_POSI
 # A fix must leave the model this many byte positions before a reset or
 # BIST, so that the expected list does not depend on the pipeline's depth.
 RESET_MARGIN = 256
+
+# Chip's workload at the partition's ports, in clk cycles of the chip
+# bench's workload run: cfg_enable after the reset release, the first pass
+# byte after cfg_enable, the first mirrored byte after the last pass byte,
+# and the end of the run after the last byte. Mirrored packets leave at the
+# output rate of one byte in four cycles.
+WORKLOAD_ENABLE = 188507
+WORKLOAD_FIRST_BYTE = 18
+WORKLOAD_MIRROR = 65430
+WORKLOAD_TAIL = 3051
+MIRROR_PACE = 4
 
 # Stream lines: a byte with its flags, or a command in bits 15:13
 SOP = 1 << 8
@@ -40,7 +53,7 @@ OP_END = 7
 BIST_EXTRA_START = 1
 BIST_SAME_LENGTH = 2
 
-INFO_NAMES = ("STREAM_LINES", "FIXES", "PACKETS", "PROCESSED", "GROUPS", "RESETS", "BISTS")
+INFO_NAMES = ("STREAM_LINES", "FIXES", "PACKETS", "PROCESSED", "GROUPS", "RESETS", "BISTS", "PACE")
 
 
 # ----------------------------------------------------------------------------
@@ -117,6 +130,7 @@ class Case:
         self.groups = 0
         self.resets = 0
         self.bists = 0
+        self.pace = 0
 
     def command(self, op, argument=0):
         assert 0 <= argument < 1 << OP_SHIFT
@@ -144,7 +158,10 @@ class Case:
         self.command(OP_BIST, extra_start * BIST_EXTRA_START | same_length * BIST_SAME_LENGTH)
 
     def idle(self, cycles):
-        self.command(OP_IDLE, cycles)
+        while cycles:
+            step = min(cycles, (1 << OP_SHIFT) - 1)
+            self.command(OP_IDLE, step)
+            cycles -= step
 
     def check(self):
         self.command(OP_CHECK, len(self.fixes))
@@ -211,6 +228,21 @@ class Case:
                 flags[init_index] |= INIT
             count = cut if k == stop else None
             self.packet(data, flags, (index, k), init_index, count)
+
+    def feed(self, packet):
+        """A packet of the chip model's feed, with the flags the chip gives it."""
+        if (self.position is not None and self.position % FIELD_PACKETS == 0) != packet.field_start:
+            raise ValueError("field start of the feed out of step in case %s" % self.name)
+        if packet.group_packet is None:
+            self.packet(list(packet.data))
+            return
+        if packet.group_packet == 0:
+            self.groups += 1
+        flags = [MHE] * len(packet.data)
+        flags[0] |= GROUP_START * (packet.group_packet == 0)
+        if packet.init_index is not None:
+            flags[packet.init_index] |= INIT
+        self.packet(list(packet.data), flags, (self.groups - 1, packet.group_packet), packet.init_index)
 
 
 # ----------------------------------------------------------------------------
@@ -314,7 +346,31 @@ def case_bist():
     return case
 
 
-CASES = (case_stream, case_adjacent, case_enable, case_reset, case_bist)
+def case_workload():
+    source = gen_cases.case_workload()
+    run = chip.run(source.writes, source.ens, source.main, source.ens_hold, source.main_holds)
+    case = Case("tx_workload", 206)
+    case.pace = MIRROR_PACE
+    case.idle(WORKLOAD_ENABLE)
+    case.enable(True)
+    case.idle(WORKLOAD_FIRST_BYTE)
+
+    # the group pass, then the mirrored packets after it
+    case.mark()
+    in_pass = False
+    for packet in run.feed:
+        if in_pass and packet.group_packet is None:
+            case.idle(WORKLOAD_MIRROR)
+        in_pass = packet.group_packet is not None
+        case.feed(packet)
+    case.idle(WORKLOAD_TAIL)
+    case.end()
+    if case.fixes != run.fixes:
+        raise ValueError("case %s gives other fixes than the chip model" % case.name)
+    return case
+
+
+CASES = (case_stream, case_adjacent, case_enable, case_reset, case_bist, case_workload)
 
 
 # ----------------------------------------------------------------------------
@@ -342,6 +398,7 @@ def info_of(case):
         "GROUPS": case.groups,
         "RESETS": case.resets,
         "BISTS": case.bists,
+        "PACE": case.pace,
     }
 
 

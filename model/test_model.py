@@ -458,3 +458,28 @@ def test_tx_group_off_a_slot_is_refused():
     case.main(52)
     with pytest.raises(ValueError):
         case.group()
+
+
+def test_tx_workload_is_the_chip_feed():
+    case, result = case_result("workload")
+    bytes_only = [line for line in tx_case("workload").lines if line >> gen_tx_cases.OP_SHIFT == 0]
+    expected = []
+    for packet in result.feed:
+        for j, byte in enumerate(packet.data):
+            flags = gen_tx_cases.SOP * (j == 0) | gen_tx_cases.FIELD_START * (packet.field_start and j == 0)
+            if packet.group_packet is not None:
+                flags |= gen_tx_cases.MHE | gen_tx_cases.GROUP_START * (packet.group_packet == 0 and j == 0)
+                flags |= gen_tx_cases.INIT * (j == packet.init_index)
+            expected.append(flags | byte)
+    assert bytes_only == expected
+    assert tx_case("workload").fixes == result.fixes
+
+
+def test_tx_feed_out_of_step_is_refused():
+    case, result = case_result("workload")
+    replay = gen_tx_cases.Case("feed", 1)
+    replay.enable(True)
+    replay.mark()
+    replay.main(1)
+    with pytest.raises(ValueError):
+        replay.feed(result.feed[0])
