@@ -27,55 +27,24 @@
     "sync": true
   },
   "bench": {
-    "top": "herschelite_tb",
+    "top": "tx_model_tb",
     "files": [
-      "rtl/clock_mux.sv",
-      "rtl/clock_reset.sv",
-      "rtl/column_lane.sv",
-      "rtl/frame_builder.sv",
-      "rtl/group_address.sv",
-      "rtl/group_formatter.sv",
-      "rtl/herschelite.sv",
-      "rtl/memory_bist.sv",
-      "rtl/mhpp_core.sv",
-      "rtl/output_formatter.sv",
-      "rtl/packet_formatter.sv",
-      "rtl/register_file.sv",
-      "rtl/reset_mux.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sccc_encoder.sv",
-      "rtl/slot_scheduler.sv",
-      "rtl/spi_port.sv",
-      "rtl/spi_shift.sv",
-      "rtl/sram_1p_1024x64.sv",
-      "rtl/sram_1p_2048x64.sv",
-      "rtl/sync_cell.sv",
-      "rtl/ts_receiver.sv",
-      "rtl/ts_receiver_fifo.sv",
-      "tb/ts_source.sv",
-      "tb/spi_master.sv",
-      "tb/ts_sink.sv",
-      "tb/herschelite_tb.sv"
+      "tb/tx_model_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=p24_quarter",
-      "+test=p36_mixed",
-      "+test=groups",
-      "+test=lost_sync",
-      "+test=drop",
-      "+test=soft_resets",
-      "+test=reset_chip",
-      "+test=bist",
-      "+test=spi",
-      "+test=test_mode"
-    ],
-    "instance": "dut.u_tx_model"
+      "+test=tx_stream",
+      "+test=tx_adjacent",
+      "+test=tx_enable",
+      "+test=tx_reset",
+      "+test=tx_bist",
+      "+test=tx_bist_start"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/txmodel.py",
@@ -90,7 +59,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_encode_cycles",
+    "figure": "power_mw",
     "claimed": null
   },
   "lineage": {

@@ -13,8 +13,8 @@ gds   = "build/tx_model/results/ihp-sg13g2/tx_model/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
-# The partition is tested where it stands, in the chip's bench, so the chip's
-# other macros and its pads need their views too.
+# The chip bench runs as an extra bench, so the chip's other macros and its
+# pads need their views too.
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
@@ -43,12 +43,19 @@ output_pct = [0.0, 40.0]
 driver     = "sg13g2_buf_8"
 load_ff    = 60
 
-# Unit bench at the partition's own ports, for what no chip pin shows
+# Chip bench, with the partition where it stands. It counts for coverage
+# and mutants, but not at a release.
 [[extra_bench]]
-top      = "tx_model_tb"
-files    = ["tb/tx_model_tb.sv"]
-plusargs = ["+test=tx_stream", "+test=tx_adjacent", "+test=tx_enable", "+test=tx_reset", "+test=tx_bist",
-            "+test=tx_bist_start"]
+top      = "herschelite_tb"
+files    = ["rtl/clock_mux.sv", "rtl/clock_reset.sv", "rtl/column_lane.sv", "rtl/frame_builder.sv",
+            "rtl/group_address.sv", "rtl/group_formatter.sv", "rtl/herschelite.sv", "rtl/memory_bist.sv",
+            "rtl/mhpp_core.sv", "rtl/output_formatter.sv", "rtl/packet_formatter.sv", "rtl/register_file.sv",
+            "rtl/reset_mux.sv", "rtl/reset_sync.sv", "rtl/sccc_encoder.sv", "rtl/slot_scheduler.sv",
+            "rtl/spi_port.sv", "rtl/spi_shift.sv", "rtl/sram_1p_1024x64.sv", "rtl/sram_1p_2048x64.sv",
+            "rtl/sync_cell.sv", "rtl/ts_receiver.sv", "rtl/ts_receiver_fifo.sv", "tb/ts_source.sv",
+            "tb/spi_master.sv", "tb/ts_sink.sv", "tb/herschelite_tb.sv"]
+plusargs = ["+test=workload", "+test=p24_quarter", "+test=p36_mixed", "+test=groups", "+test=lost_sync", "+test=drop",
+            "+test=soft_resets", "+test=reset_chip", "+test=bist", "+test=spi", "+test=test_mode"]
 
 # Modes
 [[mode]]
@@ -76,9 +83,10 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement; the RTL declares the chain ports with the outputs tied low"
 
 # Power and drop
-# The partition is tested where it stands, so its activity is that of the
-# chip bench's workload run. Its supply is fed at its TopMetal1 pin straps,
-# which the chip's TopMetal2 mesh crosses every 75.6 um.
+# The activity is that of the partition bench's workload run, which plays
+# the chip's workload traffic at the partition's ports. Its supply is fed at
+# its TopMetal1 pin straps, which the chip's TopMetal2 mesh crosses every
+# 75.6 um.
 # The specification's power and IR targets stand at the slow corner. A
 # second run with -D power_corner=typ_1p20V_25C gives the typical power.
 [vars]
