@@ -17,10 +17,6 @@ herschelite,setup_slack_ns,1.56049
 herschelite,synth_cells,24965
 herschelite,timed_endpoints,64665
 herschelite,wire_length_um,2.83114e+06
-tx_model,bench_build_cycles_half,93195
-tx_model,bench_build_cycles_mixed,93195
-tx_model,bench_build_cycles_quarter,93195
-tx_model,bench_encode_cycles,11739
 tx_model,cell_area_um2,138038
 tx_model,core_area_um2,1.22889e+06
 tx_model,die_area_um2,1.2768e+06
@@ -28,7 +24,7 @@ tx_model,excepted_endpoints,0
 tx_model,exceptions,5
 tx_model,hold_slack_ns,0.046025
 tx_model,period_ns,11.76
-tx_model,power_mw,3.75948
+tx_model,power_mw,3.75922
 tx_model,setup_slack_ns,3.10809
 tx_model,synth_cells,5326
 tx_model,timed_endpoints,12803
