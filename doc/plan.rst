@@ -643,3 +643,29 @@ The outlines at the freeze are given below.
      - 1000.32 x 1228.50
      - 1.229
 
+11. Verification
+================
+
+Each level is signed off with one primary testbench, and at a release only
+that testbench counts for the mutant and coverage bars. The chip is signed
+off with the chip testbench ``herschelite_tb``. The partition is signed off
+with its own testbench ``tx_model_tb``, which drives its ports directly,
+because the chip cannot show the partition's BIST timing at its pins. The
+chip's controller resets the partition around each test, takes
+``bist_done`` on its rising edge only and ends the chip's BIST after its own
+March test of the core memories, which runs longer, so neither the
+partition's test length nor its done flag after a reset reaches a chip pin.
+The chip testbench runs at the partition's sign-off as an extra testbench,
+which counts for coverage and mutants outside a release.
+
+The partition's workload run plays the traffic that the chip's workload
+case presents at the partition's inputs. The reference model computes the
+emitted stream and its flags (packet start, field start, group packet,
+group start and initialization position) and the initialization bytes that
+the partition must choose, and the case generator writes them as the case
+``tx_workload``. The testbench feeds the group pass at one byte per cycle
+and the packets that the chip mirrors from its output at one byte per four
+cycles, and raises ``cfg_enable`` and leaves the idle spans at the cycles
+that the chip's workload run shows at the partition's ports. The
+partition's workload power is measured on this run, so it is comparable
+with the figure that the chip counts for the partition (section 8).
