@@ -156,3 +156,13 @@ decided something.
      - 0
      - 0.606 chip, 0.138 ``tx_model``
      - ``27_release.rst``
+   * - 28
+     - tx_model
+     - release bars on the partition's own bench, whole run with record
+     - +3.108 (sign-off)
+     - 0
+     - +0.224 (slow), +0.046 (fast), sign-off
+     - 0
+     - 0
+     - 0.138
+     - ``28_tx_model_primary_bench.rst``
