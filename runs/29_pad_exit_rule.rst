@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 28_pad_exit_rule.rst : pad exit-length markers of the chip's deck
+.. 29_pad_exit_rule.rst : pad exit-length markers of the chip's deck
 .. ============================================================================
 
 =======================================
-Run 28: pad exit-length rule (Pad.fR)
+Run 29: pad exit-length rule (Pad.fR)
 =======================================
 
 The kit's DRC deck left 807 Pad.fR markers in the chip's marker files of
