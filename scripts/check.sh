@@ -47,7 +47,7 @@ step model python3 -m pytest model -q -p no:cacheprovider
 
 # Function: lock, design.json and the bench on the RTL, mutants and coverage on the chip
 step signoff-herschelite signoff_step signoff/herschelite.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-herschelite
-step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,bench --out build/ci/signoff-tx_model
+step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-tx_model
 
 # Four-state reset simulation and its bad inputs
 step reset-sim make check-reset check-reset-bad
