@@ -45,7 +45,7 @@ signoff_step() {
 # Reference model and committed cases
 step model python3 -m pytest model -q -p no:cacheprovider
 
-# Function: lock, design.json and the bench on the RTL, mutants and coverage on the chip
+# Function: lock, design.json and the bench on the RTL, mutants and coverage on each level
 step signoff-herschelite signoff_step signoff/herschelite.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-herschelite
 step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-tx_model
 
