@@ -41,6 +41,8 @@ check-scan-tx_model check-scan-herschelite: check-scan-%:
 #   ungated    the core reset request without its test-mode gate, so that
 #              shifting a one through it resets the synchronizer flops
 #   test_mode  shifted with test mode low, so that chain data reach the resets
+#   spare      a spare flop clocked from the tree without scan, which the
+#              trace must count, though no chain breaks
 #   missing    a netlist that is not there, exit 2
 scan_case = $(SCAN_SHIFT) herschelite --stage $(SCAN_STAGE) $(2) --name bad_$(1) > $(SCAN_BAD)/$(1).log 2>&1; \
   status=$$?; grep '^scan_chains: FAIL\|^scan shift: chain [0-9]* length\|^scan_shift: FAIL' $(SCAN_BAD)/$(1).log; \
@@ -58,5 +60,9 @@ check-scan-bad:
 	@$(call scan_case,swap,--netlist $(SCAN_BAD)/swap.v,1); $(call scan_broken,swap)
 	@$(call scan_case,ungated,--netlist $(SCAN_BAD)/ungated.v,1); $(call scan_broken,ungated)
 	@$(call scan_case,test_mode,--test-mode-low,1); $(call scan_broken,test_mode)
+	@$(call scan_case,spare,--netlist $(SCAN_BAD)/spare.v,1); \
+	  if ! grep -q '^scan_chains: FAIL .* 1 flops or latches without scan' $(SCAN_BAD)/spare.log; then \
+	    echo "check-scan-bad: spare failed without the flop counted"; exit 1; fi; \
+	  echo "check-scan-bad: spare failed as it must"
 	@rm -f $(SCAN_BAD)/missing.v
 	@$(call scan_case,missing,--netlist $(SCAN_BAD)/missing.v,2); echo "check-scan-bad: missing failed as it must"

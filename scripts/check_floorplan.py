@@ -76,6 +76,7 @@ SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS",
 FLOP = re.compile(r"^sg13g2_s?df\w+_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+_\d+$")
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 PASS = [(re.compile(r"^sg13g2_(buf|dlygate\w+)_\d+$"), ["A"], ["X"]),
         (re.compile(r"^sg13g2_inv_\d+$"), ["A"], ["Y"]),
         (re.compile(r"^sg13g2_mux2_\d+$"), ["A0", "A1"], ["X"])]
@@ -719,9 +720,23 @@ def check_scan(report, design, masters, profile, chip):
         through = [c for c in chains if c[3]]
         report.line("scan", sorted(partition_pins) == wanted and len(through) == partition[1],
                     f"{len(through)} chains through {partition[0]} ({', '.join(sorted(partition_pins)) or 'none'})")
+    # A spare flop waits with its clock on a tie cell and its outputs unused.
+    # It holds nothing that the design reads, so it needs no scan.
+    def idle(name):
+        clock = pins_of[name].get("CLK")
+        drivers = [inst for inst, _ in design["nets"].get(clock, [])
+                   if inst != "PIN" and TIE.match(components[inst].master)]
+        used = [pin for pin in ("Q", "Q_N")
+                if len(design["nets"].get(pins_of[name].get(pin), [])) > 1]
+        return bool(drivers) and not used
+
     flops = [c.name for c in components.values() if FLOP.match(c.master)]
+    spares = [name for name in flops if not SCAN_FLOP.match(components[name].master) and idle(name)]
+    flops = [name for name in flops if name not in spares]
     plain_flops = [name for name in flops if not SCAN_FLOP.match(components[name].master)]
     unchained = [name for name in flops if name not in chained]
+    if spares:
+        report.note("scan", f"{len(spares)} idle spare flops (clock tied, outputs unused) left out")
     report.line("scan", not plain_flops, f"{len(flops)} flops, {len(plain_flops)} without a scan input")
     report.line("scan", not unchained, f"{len(unchained)} flops in no chain"
                 + (f" (first {plain(unchained[0])})" if unchained else ""))

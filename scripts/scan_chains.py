@@ -49,6 +49,7 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 MUX2 = re.compile(r"^sg13g2_mux2_\d+$")
 PAD_IN = re.compile(r"^sg13g2_IOPadIn$")
 PAD_OUT = re.compile(r"^sg13g2_IOPad(Out|TriOut)\w+$")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 STITCH_LINE = re.compile(r"Scan chain (\d+): (\d+) flops")
 
@@ -232,6 +233,24 @@ class Netlist:
         if not bits:
             return None
         return bits[0]
+
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+def idle_flops(netlist):
+    """Flops that wait for a change, with the clock on a tie cell and no output in use."""
+    idle = set()
+    for name, (master, _) in netlist.instances.items():
+        if not PLAIN_FLOP.match(master):
+            continue
+        clock = netlist.pin(name, "CLK")
+        tied = any(TIE.match(netlist.instances[inst][0])
+                   for inst, _ in netlist.pins_on.get(clock, []) if inst != name)
+        used = any(len(netlist.pins_on.get(netlist.pin(name, pin), [])) > 1 for pin in ("Q", "Q_N"))
+        if clock and tied and not used:
+            idle.add(name)
+    return idle
 
 
 # ----------------------------------------------------------------------------
@@ -513,7 +532,11 @@ def main():
         netlists.append((profile["block"]["instance"] + "/", block_tracer.netlist))
     for prefix, each in netlists:
         scan = [prefix + name for name, (master, _) in each.instances.items() if SCAN_FLOP.match(master)]
-        plain = [name for name, (master, _) in each.instances.items() if PLAIN_FLOP.match(master)]
+        spares = idle_flops(each)
+        plain = [name for name, (master, _) in each.instances.items()
+                 if PLAIN_FLOP.match(master) and name not in spares]
+        if spares:
+            report.append(f"NOTE {each.top}: {len(spares)} idle spare flops (clock tied, outputs unused) left out")
         off_chain = [name for name in scan if name not in chained]
         line(not off_chain and not plain,
              f"{each.top}: {len(scan)} scan flops, {len(scan) - len(off_chain)} on the traced chains, "

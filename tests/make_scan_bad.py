@@ -11,6 +11,7 @@ import sys
 
 INSTANCE = re.compile(r"^(\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\()(.*?)(\);)", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+SPARE = re.compile(r"^(\s*(sg13g2_df\w+)\s+(spare_\S+)\s*\()(.*?)(\);)", re.M | re.S)
 
 
 def scan_flops(text):
@@ -92,6 +93,22 @@ def main():
         netlist.write(bad[:end] + gate + bad[end:])
     print(f"make_scan_bad: ungated.v: {', '.join(stage['name'] for stage in stages)} reset by "
           f"{request[0]['name']} alone")
+
+    # A spare flop put to use without scan: its clock moves from its tie
+    # cell to the clock net of the first stitched flop.
+    spares = list(SPARE.finditer(text))
+    clock = next((pin.group(2) for match in INSTANCE.finditer(text)
+                  for pin in PIN.finditer(match.group(4)) if pin.group(1) == "CLK"), None)
+    if not spares or clock is None:
+        print(f"make_scan_bad: {len(spares)} spare flops and no clock net found, a spare flop expected")
+        return 2
+    spare = spares[0]
+    pin = next(pin for pin in PIN.finditer(spare.group(4)) if pin.group(1) == "CLK")
+    start = spare.start(4) + pin.start(2)
+    end = spare.start(4) + pin.end(2)
+    with open(os.path.join(arguments.out, "spare.v"), "w") as netlist:
+        netlist.write(edit(text, [(start, end, clock)]))
+    print(f"make_scan_bad: spare.v: {spare.group(3)} clocked from {clock} in place of {pin.group(2)}")
     return 0
 
 
