@@ -30,6 +30,12 @@ flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
             -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
+# Spare cells for metal-only changes, placed by the chip's flow
+spare_levels = herschelite
+spare_check  = $(if $(filter $(1),$(spare_levels)),$(call flow,$(1)) run \
+                 RUN_SCRIPT=$(CURDIR)/flow/$(1)/spare_check.tcl RUN_LOG_NAME_STEM=$(2)_spares \
+                 LAYOUT_STAGE=$(2) SPARE_FREE_STAGE=$(2)_logic)
+
 define level_rules
 
 .PHONY: synth-$(1) netlist-$(1) floorplan-$(1) place-$(1) check-placed-bad-$(1) cts-$(1) \
@@ -55,13 +61,16 @@ floorplan-$(1): netlist-$(1)
 # Through global and detailed placement, then a DEF for sign-off, a check
 # of the constraints, macros and supplies, and slow-corner timing in each
 # mode. The checks read the legal placement, since cells stand in the
-# macros' keep-outs until the detailed placement.
+# macros' keep-outs until the detailed placement. A level with spare cells
+# has them checked first, and the placement check then reads a copy
+# without the idle spare flip-flops, whose clocks are tied low.
 place-$(1): netlist-$(1)
 	$$(call flow,$(1)) place
 	$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tx_model/write_def.tcl RUN_LOG_NAME_STEM=3_6_def \
 	  LAYOUT_STAGE=3_place DEF_FILE=$(BUILD)/$(1)/placed.def
+	$$(call spare_check,$(1),3_place)
 	$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tx_model/check_placed.tcl RUN_LOG_NAME_STEM=3_6_check \
-	  LAYOUT_STAGE=3_place
+	  LAYOUT_STAGE=$$(if $$(filter $(1),$$(spare_levels)),3_place_logic,3_place)
 	for mode in func shift bist; do \
 	  $$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tx_model/report_timing.tcl RUN_LOG_NAME_STEM=3_6_timing_$$$$mode \
 	    LAYOUT_STAGE=3_place TIMING_MODE=$$$$mode TIMING_REPORT=$(BUILD)/$(1)/place_$$$$mode.txt || exit 1; \
@@ -114,6 +123,21 @@ clean-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The spare check must fail on a spare gate left free, a spare flip-flop
+# clocked from the design and a spare output in use.
+.PHONY: check-spares-bad
+check-spares-bad: place-herschelite
+	$(call flow,herschelite) run RUN_SCRIPT=$(CURDIR)/flow/herschelite/bad_spares.tcl RUN_LOG_NAME_STEM=bad_spares \
+	  LAYOUT_STAGE=3_place BAD_STAGE=bad_spares
+	if $(call spare_check,herschelite,bad_spares) > $(BUILD)/herschelite/bad_spares.log 2>&1; then \
+	  echo "spare_check.tcl passed faulty spares"; exit 1; \
+	fi
+	for fault in "is not held" "CLK is not tied by sg13g2_tielo" "is in use"; do \
+	  grep "^FAULT .*$$fault" $(BUILD)/herschelite/bad_spares.log || \
+	    { echo "check-spares-bad: no fault '$$fault'"; exit 1; }; \
+	done
+	rm -f $(call results,herschelite)/bad_spares*.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -216,6 +240,7 @@ help:
 	@echo "Targets, LEVEL one of: $(LEVELS)"
 	@echo "  synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
 	@echo "  check-placed-bad-LEVEL final-LEVEL views-LEVEL clean-LEVEL"
+	@echo "  check-spares-bad  the chip's spare check on faulty spare cells"
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"

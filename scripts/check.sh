@@ -53,9 +53,10 @@ step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,benc
 step reset-sim make check-reset check-reset-bad
 
 # The partition to its timing views, then both levels through placement,
-# each placement held to its constraints, macros and supplies
+# each placement held to its constraints, macros and supplies, and the
+# chip's spare cells to their ties, with a faulty case
 step flow-tx_model make views-tx_model place-tx_model check-placed-bad-tx_model
-step flow-herschelite make place-herschelite
+step flow-herschelite make place-herschelite check-spares-bad
 
 # Floorplan and scan targets of both placements, and a bad input
 step floorplan make check-floorplan-tx_model check-floorplan-herschelite check-floorplan-bad

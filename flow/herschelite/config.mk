@@ -75,6 +75,7 @@ export PLACE_DENSITY                 = 0.50
 export GPL_ROUTABILITY_DRIVEN        = 1
 export GPL_TIMING_DRIVEN             = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHIP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(CHIP_FLOW)/spare_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
