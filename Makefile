@@ -139,6 +139,13 @@ check-spares-bad: place-herschelite
 	done
 	rm -f $(call results,herschelite)/bad_spares*.odb
 
+# Spare cells of the routed chip and the clock leaves that could take them
+.PHONY: report-spares
+report-spares:
+	$(call flow,herschelite) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=6_spares \
+	  LAYOUT_STAGE=6_final SPARE_REPORT=$(BUILD)/herschelite/spares.txt
+	cat $(BUILD)/herschelite/spares.txt
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
@@ -240,7 +247,7 @@ help:
 	@echo "Targets, LEVEL one of: $(LEVELS)"
 	@echo "  synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
 	@echo "  check-placed-bad-LEVEL final-LEVEL views-LEVEL clean-LEVEL"
-	@echo "  check-spares-bad  the chip's spare check on faulty spare cells"
+	@echo "  check-spares-bad report-spares  the chip's spare cells: faulty case, routed report"
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
