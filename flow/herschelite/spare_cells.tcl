@@ -158,10 +158,12 @@ proc place_cluster {name contents anchor} {
     }
   }
 
-  # Tie cells in the row above the cluster
+  # Tie cells in the row above the cluster. A tie net is named apart from
+  # its tie cell, because the netlist reader of sign-off refuses a cell and
+  # a net of one name.
   set x $start_x
   set y [expr {$y + $row_height}]
-  foreach {master_name pins} [list sg13g2_tielo $low_pins sg13g2_tiehi $high_pins] {
+  foreach {master_name level pins} [list sg13g2_tielo low $low_pins sg13g2_tiehi high $high_pins] {
     set master [$db findMaster $master_name]
     regsub {^sg13g2_} $master_name {} kind
     for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
@@ -170,7 +172,7 @@ proc place_cluster {name contents anchor} {
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
       set x [expr {$x + [$master getWidth]}]
-      set net [odb::dbNet_create $block ${name}_${kind}_$index]
+      set net [odb::dbNet_create $block ${name}_${level}_$index]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net
