@@ -139,6 +139,20 @@ check-spares-bad: place-herschelite
 	done
 	rm -f $(call results,herschelite)/bad_spares*.odb
 
+# Worst slack of the routed chip in every mode at both corners, on the
+# global routes, into build/herschelite/routed_timing.txt
+.PHONY: report-timing-herschelite
+report-timing-herschelite:
+	rm -f $(BUILD)/herschelite/routed_timing.txt
+	for corner in slow fast; do \
+	  for mode in func shift bist capture; do \
+	    $(call flow,herschelite) run RUN_SCRIPT=$(CURDIR)/scripts/routed_timing.tcl \
+	      RUN_LOG_NAME_STEM=6_timing_$${corner}_$$mode LAYOUT_STAGE=6_final TIMING_CORNER=$$corner \
+	      TIMING_MODE=$$mode TIMING_REPORT=$(BUILD)/herschelite/routed_timing.txt > /dev/null || exit 1; \
+	  done; \
+	done
+	cat $(BUILD)/herschelite/routed_timing.txt
+
 # Spare cells of the routed chip and the clock leaves that could take them
 .PHONY: report-spares
 report-spares:
@@ -248,6 +262,7 @@ help:
 	@echo "  synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
 	@echo "  check-placed-bad-LEVEL final-LEVEL views-LEVEL clean-LEVEL"
 	@echo "  check-spares-bad report-spares  the chip's spare cells: faulty case, routed report"
+	@echo "  report-timing-herschelite  worst slack of the routed chip, every mode and corner"
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
