@@ -35,7 +35,7 @@ must not change.
 The core logic under the pads is one module, ``mhpp_core``, which is not
 hardened. The ports and registers are specified in the interface document
 (Herschelite-MHPP interface, all sections). This document gives the function,
-the budgets, the floorplan and the clocking.
+the budgets, the floorplan, the clocking and the spare cells.
 
 2. Data flow
 ============
@@ -643,3 +643,249 @@ The outlines at the freeze are given below.
      - 1000.32 x 1228.50
      - 1.229
 
+
+11. Spare cells
+===============
+
+The chip carries spare gates and flip-flops so that a small logic change
+can be made on the metal layers alone. The flow places them after the last
+global placement, in clusters among the cells of each unit, and routes,
+fills and streams them with the rest of the chip. The reserve is sized at
+1% of the standard cells. The routed chip held 33,275 standard cells before
+the spares (fill cells aside), and the 319 spare cells are 0.96% of that.
+With their 106 tie cells they make 425 cells in 26 clusters, and the routed
+chip now holds 33,419 standard cells. The figures of this section are those
+of run 28, the layout of commit 661ce44.
+
+The table below gives the mix of a unit's cluster, of the cluster at the
+SPI register file and of the whole chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Unit cluster
+     - Register cluster
+     - Chip
+   * - ``sg13g2_inv_1``
+     - inverter
+     - 2
+     - 4
+     - 54
+   * - ``sg13g2_nand2_1``
+     - NAND2
+     - 2
+     - 2
+     - 52
+   * - ``sg13g2_nor2_1``
+     - NOR2
+     - 2
+     - 2
+     - 52
+   * - ``sg13g2_and2_1``
+     - AND2
+     - 1
+     - 2
+     - 27
+   * - ``sg13g2_or2_1``
+     - OR2
+     - 1
+     - 2
+     - 27
+   * - ``sg13g2_xor2_1``
+     - XOR2
+     - 1
+     - 2
+     - 27
+   * - ``sg13g2_mux2_1``
+     - MUX2
+     - 1
+     - 2
+     - 27
+   * - ``sg13g2_dfrbp_1``
+     - flip-flop with active-low reset
+     - 2
+     - 3
+     - 53
+   * - Spare cells
+     -
+     - 12
+     - 19
+     - 319
+   * - ``sg13g2_tielo``
+     - tie to 0
+     - 3
+     - 5
+     - 80
+   * - ``sg13g2_tiehi``
+     - tie to 1
+     - 1
+     - 1
+     - 26
+
+11.1 Clusters
+-------------
+
+A unit is a module that synthesis keeps whole, as the chip's layout
+settings list them. Each unit gets one cluster for every 1,200 of its cells
+at global placement, and at least one, which gives 1% at twelve spares a
+cluster. Cells that the flow adds or swaps for a unit, such as scan flops
+and repair buffers, carry the unit's name and are counted with it. The
+unit's cells are split into groups of equal count, each cut across the
+longer side of the group's spread, and a cluster starts at the cell nearest
+the mean of its group. A cluster therefore stands among the cells that a
+change in its unit would touch, and never on a macro or in a channel that
+the unit does not use. After legalization each cluster lies within 33 by
+26 um.
+
+The clusters by unit are given below, with the cells counted at global
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Clusters
+   * - ``frame_builder``
+     - ``u_frame_builder``
+     - 11,674
+     - 10
+   * - ``slot_scheduler``
+     - ``u_slot_scheduler``
+     - 4,069
+     - 3
+   * - ``group_formatter``
+     - ``u_group_formatter``
+     - 3,246
+     - 3
+   * - ``packet_formatter``
+     - ``u_packet_formatter``
+     - 2,550
+     - 2
+   * - ``sccc_encoder``
+     - ``u_sccc``
+     - 1,595
+     - 1
+   * - ``memory_bist``
+     - ``u_bist``
+     - 1,348
+     - 1
+   * - ``ts_receiver``
+     - ``u_rx_main``, ``u_rx_ens``
+     - 811, 804
+     - 1 each
+   * - ``clock_reset``
+     - ``u_clock_reset``
+     - 747
+     - 1
+   * - ``spi_port``
+     - ``u_spi``
+     - 575
+     - 1, and the register cluster
+   * - ``output_formatter``
+     - ``u_output_formatter``
+     - 249
+     - 1
+
+Of the frame builder's ten clusters, three stand in the frame-store
+channel, five between the frame store and ``tx_model``, and two along the
+north edge of the frame store. The register cluster stands at the centre
+of the register file's cells, 4 um from the centre of the unit cluster of
+``spi_port``, so that 31 spares with five flip-flops stand together at the
+register file. It is sized for one new register bit with reset and
+read-back and a polarity option on an output. The bit takes a flip-flop, a
+MUX2 that holds it between writes, a NAND2 or NOR2 on the existing address
+decode and an AND2 and OR2 into the read-back data. The polarity option
+takes a second flip-flop and an XOR2 in the output path, with inverters for
+either sense of an enable.
+
+Instances are named ``spare_UNIT_N_CELL_K`` (for example
+``spare_frame_builder_3_nand2_1``), and the register cluster is
+``spare_spi_registers_0``.
+
+11.2 Ties and holds
+-------------------
+
+Every spare input is tied. Gate inputs and the flip-flops' D and CLK are
+tied low, and RESET_B is tied high, so that an unused flip-flop stays
+reset. A tie cell feeds at most eight inputs, the kit's fanout limit, which
+takes three tie-low cells and one tie-high cell for a unit cluster. Outputs
+are left unconnected.
+
+Spare gates and tie cells are held (dont_touch), so that no repair step
+sizes, buffers or removes them. Spare flip-flops are left free, because a
+held flip-flop stops the tree builder. None was removed or resized. The
+routed DEF and the merged GDS each hold all 53 spare flip-flops as
+``sg13g2_dfrbp_1`` and every spare gate at its placed size, and the GDS
+holds as many instances of each spare master as the DEF.
+
+A spare check after placement confirms every tie and hold and fails on a
+faulty placement (``make check-spares-bad``). The placement check then reads
+a copy without the idle spare flip-flops, since it counts a flip-flop with
+a tied clock as an unclocked register. The floorplan and scan check and
+the scan shift trace leave out a flip-flop whose clock is tied and whose
+outputs are unused, and count one that a change has clocked. The sign-off
+command needs no entry for the spares.
+
+11.3 Clock of a spare flip-flop
+-------------------------------
+
+The spare flip-flops are not on the clock tree. A change connects a
+spare's clock pin to the nearest leaf net of the tree that clocks its
+neighbours, which adds one load to that leaf buffer. The kit's fanout
+limit of 8 bounds this, so the leaf must have seven loads or fewer. Where
+the nearest leaf is full, the pin is routed from another leaf buffer of the
+same tree that has a free load. The new register then sees that leaf's
+insertion delay, and its setup and hold are timed after the change like
+any other path.
+
+The flow leaves room for this. The table below counts the leaves of the
+routed chip's trees by their loads (``make report-spares``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads on the leaf
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Leaves
+     - 42
+     - 81
+     - 125
+     - 128
+     - 375
+     - 324
+     - 88
+     - 19
+
+Of the 1,182 leaves, 1,163 can take another load. Every spare flip-flop
+has a leaf with a free load on the tree of its nearest register, at a
+median distance of 24.2 um and 76.6 um at most.
+
+11.4 Metal-only change
+----------------------
+
+A change that uses spares keeps the base layers. Every cell, spare, tie and
+filler stays where it is, with its diffusion, poly and contacts, and the
+Activ and GatPoly fill stays as drawn. The change cuts the wires of the
+spare's tie connections and connects its pins to the changed nets, and
+only those nets are routed again. In the routed database the changed pins
+are moved off their tie nets, the wires of every touched net are removed,
+and those nets are routed incrementally. A tie cell whose loads have all
+left stays in place, unconnected. The metal fill is then drawn again, and
+the sign-off command's frozen check, with the base layers kept, confirms
+that no cell moved.
+
+A spare flip-flop that a change uses has no scan input, so it stays out of
+the chains. The floorplan and scan check and the scan shift trace then list
+it as a flip-flop without scan, and the change must state how they are to
+treat it.
