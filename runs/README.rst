@@ -156,3 +156,13 @@ decided something.
      - 0
      - 0.606 chip, 0.138 ``tx_model``
      - ``27_release.rst``
+   * - 28
+     - herschelite
+     - GDS with spare cells, sign-off without drc, lvs, power, gatesim and mutants
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (slow), +0.033 (fast), sign-off, every mode
+     - 0
+     - 0 (router)
+     - 0.612
+     - ``28_chip_spare_cells.rst``

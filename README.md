@@ -27,6 +27,13 @@ of the sign-off command fail at `tx_model` on its mutant score alone,
 because at a release only the chip bench counts (Open, below). They pass
 at `herschelite`, whose levels check reads the partition's whole run.
 
+Since run 27 the chip's flow places 319 spare cells and 106 tie cells for
+metal-only changes (plan, section 11). Run 28 rebuilt the chip with them,
+and every check of the sign-off command that it ran passed, with setup
++1.276 ns and hold +0.033 ns at worst. That run left out drc, lvs, power,
+gatesim, mutants and the rest of a whole run, so the chip with spares is
+not yet signed off. The table below gives the signed-off figures of run 27.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 in every mode | chip +1.560 ns (func and bist), +11.22 ns (shift), +12.05 ns (capture); `tx_model` +3.108 ns; +1.085 ns flat over both levels | sign-off of each level; own flat timing |
@@ -74,6 +81,9 @@ run's own report lines.
 - Synthesis, floorplan, pad ring, macro placement, power grid, scan swap and
   stitch, clock root, trunk and tree, routing, hold repair in the test
   modes, seal ring and fill of both levels, rebuilt by `make signoff`.
+- Spare gates and flip-flops in every unit of the chip, with their own check
+  after placement, a faulty case and a report of the routed spares and
+  the clock leaves near them (plan, section 11, and run 28).
 - The project's own checks, each shown to fail on a bad input: equivalence
   of the placed netlists, the four-state reset simulation, the scan shift
   through all eight chains, the floorplan and scan check, the clock report,
@@ -84,6 +94,11 @@ run's own report lines.
 
 ### Open
 
+- The chip with spare cells has had no whole sign-off run. Run 28 left out
+  drc, lvs, power, ir, crossings, gatesim and mutants, and its setup and
+  hold slack lie more than 2% from `runs/signoff.csv`, so a whole run with
+  `--record` must record them anew. The board-timing sheet and the clock
+  report in `doc/` still come from the layout of run 27.
 - The release bars fail at `tx_model` on its mutants alone: at a release
   only the chip bench counts, and it catches 23 of the partition's 30
   mutants, against 26. Mutants 10, 11 and 18 change only the length of the
