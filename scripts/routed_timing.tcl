@@ -1,5 +1,5 @@
 # ==============================================================================
-# routed_timing.tcl : worst slack of a routed stage, one corner and mode
+# routed_timing.tcl : routed-stage worst slack, one corner and mode
 # ==============================================================================
 
 # Run through the flow's run target with LAYOUT_STAGE, TIMING_CORNER,

@@ -1,5 +1,5 @@
 # ==============================================================================
-# spare_report.tcl : spare cells of a layout and clock leaves near them
+# spare_report.tcl : spare cells and the clock leaves near them
 # ==============================================================================
 
 # Run through the flow's run target with LAYOUT_STAGE and SPARE_REPORT set.

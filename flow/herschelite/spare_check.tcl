@@ -1,5 +1,5 @@
 # ==============================================================================
-# spare_check.tcl : spare cells tied and held, design copy without idle flops
+# spare_check.tcl : spare cells tied and held, copy without idle flops
 # ==============================================================================
 
 # The run exits 1 on a spare cell with an input off its tie net, an output
