@@ -10,9 +10,10 @@ The chip's flow now places 319 spare cells and 106 tie cells in 26
 clusters after global placement (plan, section 11). ``make place-herschelite
 final-herschelite gds-herschelite`` rebuilt the chip from commit 661ce44 in
 6.5 minutes, 5 of them in the seal ring and fill, with the partition's
-layout and views as they stood in the build folder. The layout before the
-spares is the routed chip of commit 2fa597c, whose layout scripts are those
-that run 27 signed off.
+layout and views as they stood in the build folder. A rebuild from commit
+8819c16, whose scripts differ only in comments, gave the same routed DEF
+byte for byte. The layout before the spares is the routed chip of commit
+2fa597c, whose layout scripts are those that run 27 signed off.
 
 .. code-block:: text
 
