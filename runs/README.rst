@@ -166,3 +166,13 @@ decided something.
      - 0
      - 0.138
      - ``28_tx_model_primary_bench.rst``
+   * - 30
+     - herschelite
+     - GDS with spare cells, sign-off without drc, lvs, power, gatesim and mutants
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (slow), +0.033 (fast), sign-off, every mode
+     - 0
+     - 0 (router)
+     - 0.612
+     - ``30_chip_spare_cells.rst``
