@@ -9,7 +9,7 @@ include tests/check_floorplan.mk
 include makefiles/scan.mk
 include makefiles/handoff.mk
 include tools/equivalence.mk
-include makefiles/chip.mk
+include makefiles/fill.mk
 include makefiles/docs.mk
 
 SHELL  := /bin/bash
@@ -94,11 +94,14 @@ cts-$(1): netlist-$(1)
 route-$(1): netlist-$(1)
 	$$(call flow,$(1)) route
 
-# Routed, filled and streamed to GDS
+# Routed and streamed to GDS. The DEF is replaced only when it changed, so
+# that the density fill, which reads it, is not drawn again for nothing.
 final-$(1): netlist-$(1)
 	$$(call flow,$(1)) finish
 	$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tx_model/write_def.tcl RUN_LOG_NAME_STEM=6_def \
-	  LAYOUT_STAGE=6_final DEF_FILE=$(BUILD)/$(1)/final.def
+	  LAYOUT_STAGE=6_final DEF_FILE=$(BUILD)/$(1)/final.def.new
+	cmp -s $(BUILD)/$(1)/final.def.new $(BUILD)/$(1)/final.def || mv $(BUILD)/$(1)/final.def.new $(BUILD)/$(1)/final.def
+	rm -f $(BUILD)/$(1)/final.def.new
 
 # Timing views, one session a corner, and the abstract LEF
 views-$(1): final-$(1)
@@ -152,8 +155,8 @@ SIGNOFF_RUNS       = signoff-tx_model signoff-herschelite power-typ-tx_model pow
 SIGNOFF_MAKE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 
 # Make goals of a step, where they are not the step's own name
-signoff_goals.build-tx_model         = place-tx_model final-tx_model views-tx_model
-signoff_goals.build-herschelite      = place-herschelite final-herschelite gds-herschelite
+signoff_goals.build-tx_model         = place-tx_model final-tx_model fill-tx_model views-tx_model
+signoff_goals.build-herschelite      = place-herschelite final-herschelite fill-herschelite
 signoff_goals.check-scan-tx_model    = check-scan-tx_model SCAN_STAGE=signoff
 signoff_goals.check-scan-herschelite = check-scan-herschelite SCAN_STAGE=signoff
 
@@ -215,7 +218,7 @@ picture:
 help:
 	@echo "Targets, LEVEL one of: $(LEVELS)"
 	@echo "  synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
-	@echo "  check-placed-bad-LEVEL final-LEVEL views-LEVEL clean-LEVEL"
+	@echo "  check-placed-bad-LEVEL final-LEVEL fill-LEVEL views-LEVEL clean-LEVEL"
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"

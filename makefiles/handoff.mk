@@ -27,7 +27,7 @@ view_role.fast_1p32V_m40C = fast
 # configurations name. Netlists and parasitics are the sign-off command's
 # own, written from the routed DEF that it judged.
 HANDOFF_GDS    = $(HANDOFF_ROOT)/build/herschelite/final.gds
-HANDOFF_TX_GDS = $(HANDOFF_ROOT)/build/tx_model/results/ihp-sg13g2/tx_model/base/6_final.gds
+HANDOFF_TX_GDS = $(HANDOFF_ROOT)/build/tx_model/final.gds
 HANDOFF_LEF    = $(HANDOFF_VIEWS)/tx_model.lef
 
 # The run behind a file: the sign-off run of its level, whose verdict ends

@@ -15,7 +15,7 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 
 [files]
 synth = "build/synth/herschelite/herschelite.v"
-def   = "build/herschelite/final.def"
+def   = "build/herschelite/filled.def"
 gds   = "build/herschelite/final.gds"
 
 # Pad views by corner
@@ -44,7 +44,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "tx_model"
 lef  = "build/tx_model/views/tx_model.lef"
-gds  = "build/tx_model/results/ihp-sg13g2/tx_model/base/6_final.gds"
+gds  = "build/tx_model/final.gds"
 lib  = { slow = "build/tx_model/views/tx_model_slow.lib", typical = "build/tx_model/views/tx_model_typ.lib", fast = "build/tx_model/views/tx_model_fast.lib" }
 
 # Output pads

@@ -7,8 +7,8 @@ design  = "designs/tx_model.json"
 
 [files]
 synth = "build/synth/tx_model/tx_model.v"
-def   = "build/tx_model/final.def"
-gds   = "build/tx_model/results/ihp-sg13g2/tx_model/base/6_final.gds"
+def   = "build/tx_model/filled.def"
+gds   = "build/tx_model/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -19,11 +19,13 @@ CHIP_FLOW = $(PROJECT_ROOT)/flow/herschelite
 # ------------------------------------------------------------------------------
 # Hardened partition
 # ------------------------------------------------------------------------------
+# The partition's GDS is its filled one, whose fill the chip's fill leaves
+# in place.
 TX_MODEL_VIEWS  ?= $(PROJECT_ROOT)/build/tx_model/views
-TX_MODEL_LAYOUT ?= $(PROJECT_ROOT)/build/tx_model/results/$(PLATFORM)/tx_model/base
+TX_MODEL_GDS    ?= $(PROJECT_ROOT)/build/tx_model/final.gds
 
 export ADDITIONAL_LEFS      += $(TX_MODEL_VIEWS)/tx_model.lef
-export ADDITIONAL_GDS       += $(TX_MODEL_LAYOUT)/6_final.gds
+export ADDITIONAL_GDS       += $(TX_MODEL_GDS)
 export ADDITIONAL_SLOW_LIBS += $(TX_MODEL_VIEWS)/tx_model_slow.lib
 export ADDITIONAL_FAST_LIBS += $(TX_MODEL_VIEWS)/tx_model_fast.lib
 export ADDITIONAL_TYP_LIBS  += $(TX_MODEL_VIEWS)/tx_model_typ.lib
