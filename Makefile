@@ -103,16 +103,12 @@ final-$(1): netlist-$(1)
 	cmp -s $(BUILD)/$(1)/final.def.new $(BUILD)/$(1)/final.def || mv $(BUILD)/$(1)/final.def.new $(BUILD)/$(1)/final.def
 	rm -f $(BUILD)/$(1)/final.def.new
 
-# Timing views, one session a corner, and the abstract LEF. They are timed
-# on the parasitics of the filled DEF, so that the chip sees the
-# partition's fill.
-views-$(1): final-$(1) fill-$(1)
+# Timing views, one session a corner, and the abstract LEF
+views-$(1): final-$(1)
 	mkdir -p $(BUILD)/$(1)/views
-	$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tx_model/extract_filled.tcl RUN_LOG_NAME_STEM=views_spef \
-	  FILLED_DEF=$(BUILD)/$(1)/filled.def FILLED_SPEF=$(BUILD)/$(1)/filled.spef
 	for corner in fast typ slow; do \
 	  $$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tx_model/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
-	    VIEW_CORNER=$$$$corner VIEW_DIR=$(BUILD)/$(1)/views VIEW_SPEF=$(BUILD)/$(1)/filled.spef || exit 1; \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$(BUILD)/$(1)/views || exit 1; \
 	done
 
 clean-$(1):

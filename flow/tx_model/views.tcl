@@ -19,7 +19,11 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_view.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+if {[file exists $results/6_final.spef]} {
+  read_spef $results/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
