@@ -315,8 +315,10 @@ def main():
         fills.append((name, found))
         log(f"{name}: {found.count()} squares")
 
+    # No time stamps, so that the same layout gives the same file
     options_out = db.SaveLayoutOptions()
     options_out.write_context_info = False
+    options_out.gds2_write_timestamps = False
     level.layout.write(options.output, options_out)
     log(f"wrote {options.output} in {time.time() - started:.0f} s")
 
