@@ -64,6 +64,24 @@ CHIP_ENV = CHECK_TOP=herschelite \
            CHECK_MODES="func constraints/herschelite_func.sdc shift constraints/herschelite_shift.sdc bist constraints/herschelite_bist.sdc capture constraints/herschelite_capture.sdc"
 
 # ----------------------------------------------------------------------------
+# Parasitics with the density fill
+# ----------------------------------------------------------------------------
+# The sign-off command's extraction leaves the fill in each level's DEF out,
+# so flat timing is run on the router's extraction of the filled DEFs. It
+# takes the kit's nominal rules, and scales each corner's capacitance by the
+# factor that the sign-off command gives that corner.
+FILL_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_SCALES = $(CHIP_SLOW) 1.12 $(CHIP_FAST) 0.88
+FILL_SPEF   = $(CHECKS_BUILD)/parasitics
+
+fill_parasitics = cd $(CHECKS_ROOT) && env CHECK_LEFS="$(1)" CHECK_DEF=$(2) CHECK_OUT=$(3) \
+  CHECK_RULES=$(FILL_RULES) CHECK_SCALES="$(FILL_SCALES)" \
+  $(CHECK_TOOL) -exit -no_init scripts/fill_parasitics.tcl
+
+FLAT_SPEF = CHECK_SPEF_slow="- $(FILL_SPEF)/herschelite/$(CHIP_SLOW).spef u_tx_model $(FILL_SPEF)/tx_model/$(CHIP_SLOW).spef" \
+            CHECK_SPEF_fast="- $(FILL_SPEF)/herschelite/$(CHIP_FAST).spef u_tx_model $(FILL_SPEF)/tx_model/$(CHIP_FAST).spef"
+
+# ----------------------------------------------------------------------------
 # Bad inputs, written by tests/checks_bad/make_cases.py
 # ----------------------------------------------------------------------------
 BAD      = $(CHECKS_BUILD)/bad
@@ -88,11 +106,11 @@ expect = status=$$?; \
   echo "$@: failed as expected ($(2))"
 
 .PHONY: checks checks-bad check-cases \
-        check-reset check-reset-bad check-clock check-clock-bad \
+        check-reset check-reset-bad check-clock check-clock-bad check-parasitics check-parasitics-bad \
         check-flat check-flat-bad check-current check-current-bad
 
 checks: check-reset check-clock check-flat check-current
-checks-bad: check-reset-bad check-clock-bad check-flat-bad check-current-bad
+checks-bad: check-reset-bad check-clock-bad check-parasitics-bad check-flat-bad check-current-bad
 
 check-cases:
 	$(PYTHON) $(CHECKS_ROOT)/tests/checks_bad/make_cases.py $(BAD)
@@ -124,10 +142,25 @@ check-clock-bad: check-cases
 	  $(call expect,2,partition parasitics missing)
 
 # ----------------------------------------------------------------------------
+# Parasitics of the filled layouts
+# ----------------------------------------------------------------------------
+check-parasitics:
+	@$(call fill_parasitics,$(CHECK_LEFS),build/tx_model/filled.def,$(FILL_SPEF)/tx_model)
+	@$(call fill_parasitics,$(CHECK_LEFS) $(PARTITION_LEF),build/herschelite/filled.def,$(FILL_SPEF)/herschelite)
+
+# The routed DEF without its fill must be refused, and so must a missing one.
+check-parasitics-bad:
+	@$(call fill_parasitics,$(CHECK_LEFS),build/tx_model/final.def,$(BAD)/run/parasitics); \
+	  $(call expect,2,a DEF without fill)
+	@$(call fill_parasitics,$(CHECK_LEFS),$(BAD)/missing.def,$(BAD)/run/parasitics); \
+	  $(call expect,2,a missing DEF)
+
+# ----------------------------------------------------------------------------
 # Flat timing of both levels
 # ----------------------------------------------------------------------------
-check-flat:
-	@cd $(CHECKS_ROOT) && env $(CHIP_ENV) CHECK_OUT=$(CHECKS_BUILD)/flat \
+# Both levels are timed on the parasitics of their filled layouts.
+check-flat: check-parasitics
+	@cd $(CHECKS_ROOT) && env $(CHIP_ENV) $(FLAT_SPEF) CHECK_OUT=$(CHECKS_BUILD)/flat \
 	  $(CHECK_TOOL) -exit -no_init scripts/flat_timing.tcl
 
 check-flat-bad: check-cases
