@@ -30,7 +30,7 @@ must not change.
    * - ``tx_model``
      - ``tx_model``
      - Randomizer, RS(207,187) encoder, byte-interleaver model on two SRAMs,
-       twelve trellis encoders, predictor, its own memory BIST
+       twelve trellis encoders, predictor, its own memory BIST and metal fill
 
 The core logic under the pads is one module, ``mhpp_core``, which is not
 hardened. The ports and registers are specified in the interface document
@@ -428,16 +428,74 @@ sits above the frame store with its pins facing north. ``tx_model`` sits in
 the southeast next to the output pads. Macros keep a halo of at least 40 um on
 their pin edges.
 
-The seal ring and the density fill are drawn on the chip's merged GDS, with
-the partition's layout in place. ``tx_model`` is filled there by the chip's
-fill rather than at its own level, because the kit's density limits apply to
-every 800 x 800 um window and each window over the partition (1020 x 1251 um)
-also covers top-level cells, so only a fill drawn across the boundary can
-bring those windows within limits. The fill keeps the kit's spacing to every
-drawn shape of both levels, including the SRAMs' and pads' own metal, and
-stays off Metal1 to Metal4 over the SRAMs. The extracted parasitics of both
-levels are taken from the routed DEF, so they do not include the floating
-fill.
+Each level draws its own density fill, by one script with one set of rules,
+and the same metal fill is written into the level's routed DEF as its fill
+shapes, so that the database that sign-off reads holds the fill that the
+GDS holds. ``tx_model`` fills Metal1 to TopMetal1, the layers of its own
+layout, which its abstract also blocks at the chip. The chip fills the
+device layers and TopMetal2 everywhere inside its seal ring, and Metal1 to
+TopMetal1 outside the partition's outline. Each side keeps the layer's fill
+spacing from that outline. The fill keeps the kit's spacing to every drawn
+shape, including the SRAMs' and pads' own metal, and stays off Metal1 to
+Metal4 over the SRAMs.
+
+The kit's density limits apply to the whole die and to every 800 x 800 um
+window, and each window over the partition (1020 x 1251 um) also covers
+top-level area. Both levels fill to the same rules, so such a window holds
+two filled regions and its coverage stays between theirs. The partition on
+its own meets every window limit. Its global Activ, Metal5 and TopMetal2
+coverage lies below the kit's global minima, which apply to the whole chip,
+where they are met. The global coverage of each layer is given below
+(run 28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Chip (%)
+     - ``tx_model`` alone (%)
+     - Kit's global limits (%)
+   * - Activ
+     - 36.92
+     - 32.06
+     - 35 to 55
+   * - GatPoly
+     - 19.67
+     - 23.54
+     - at least 15
+   * - Metal1
+     - 45.20
+     - 41.60
+     - 35 to 60
+   * - Metal2
+     - 45.09
+     - 39.07
+     - 35 to 60
+   * - Metal3
+     - 45.62
+     - 36.51
+     - 35 to 60
+   * - Metal4
+     - 46.50
+     - 37.79
+     - 35 to 60
+   * - Metal5
+     - 46.15
+     - 34.67
+     - 35 to 60
+   * - TopMetal1
+     - 41.60
+     - 27.39
+     - 25 to 70
+   * - TopMetal2
+     - 38.96
+     - 0
+     - 25 to 70
+
+The sign-off command's extraction leaves fill that is held in the database
+out of the parasitics. Flat timing of both levels is therefore also run on
+the router's extraction of the filled DEFs, and the partition's timing
+views are made without fill.
 
 8. Clock tree and power grid
 ============================

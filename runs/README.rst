@@ -156,3 +156,13 @@ decided something.
      - 0
      - 0.606 chip, 0.138 ``tx_model``
      - ``27_release.rst``
+   * - 28
+     - both
+     - fill in each level's DEF; chip DRC, partition's whole sign-off, flat timing with the fill
+     - +1.560 chip, +3.108 ``tx_model`` (sign-off); +0.653 flat with the fill
+     - 0
+     - +0.047 chip, +0.046 ``tx_model`` (fast), sign-off; +0.051 flat with the fill
+     - 0
+     - 0
+     - 0.606 chip, 0.138 ``tx_model``
+     - ``28_fill_in_database.rst``

@@ -27,10 +27,15 @@ of the sign-off command fail at `tx_model` on its mutant score alone,
 because at a release only the chip bench counts (Open, below). They pass
 at `herschelite`, whose levels check reads the partition's whole run.
 
+Since run 28 each level's routed DEF holds the same metal fill as its GDS,
+and both sign-off configurations read the filled DEF. The partition's whole
+sign-off run passed on it, and so did the chip's timing and its DRC with
+the density rules. The chip has not been run whole on its filled DEF.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 in every mode | chip +1.560 ns (func and bist), +11.22 ns (shift), +12.05 ns (capture); `tx_model` +3.108 ns; +1.085 ns flat over both levels | sign-off of each level; own flat timing |
-| Hold at the slow and fast corners | slack >= 0 in every mode | chip +0.188 ns slow, +0.047 ns fast in func, shift, bist and capture; `tx_model` +0.224 ns slow, +0.046 ns fast; flat +0.189 and +0.046 ns | sign-off; own flat timing |
+| Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 in every mode | chip +1.560 ns (func and bist), +11.22 ns (shift), +12.05 ns (capture); `tx_model` +3.108 ns; +0.653 ns flat over both levels with the fill (run 28) | sign-off of each level; own flat timing |
+| Hold at the slow and fast corners | slack >= 0 in every mode | chip +0.188 ns slow, +0.047 ns fast in func, shift, bist and capture; `tx_model` +0.224 ns slow, +0.046 ns fast; flat with the fill +0.214 and +0.051 ns (run 28) | sign-off; own flat timing |
 | Insertion delay, clock pad to every sink | <= 3.5 ns | 3.158 ns slow, 1.429 ns fast, over both levels | own clock report |
 | Clock skew | <= 0.7 ns | 0.322 ns slow, 0.169 ns fast, over every flop and macro clock pin of both levels | own clock report |
 | Hold buffers | < 10% of cell area | 2.09% (2.40% chip, 0.76% `tx_model`) | own clock report |
@@ -42,7 +47,7 @@ at `herschelite`, whose levels check reads the partition's whole run.
 | Frame encoding time | <= 25,500 cycles | 11,739 cycles (`FIGURE encode_cycles`) | bench run `workload` |
 | Emitted packets against the model | byte-identical | every packet of every bench run, on RTL and netlists | sign-off bench and gatesim |
 | Cells | about 32,000 | 30,291 standard cells at synthesis (24,965 chip, 5,326 `tx_model`), `LANES` = 2 | sign-off size |
-| DRC, LVS | clean, no waiver | clean at both levels, density fill included | sign-off drc and lvs |
+| DRC, LVS | clean, no waiver | clean at both levels, density fill included; chip DRC and the partition's LVS again with the fill in the DEF (run 28) | sign-off drc and lvs |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; release bars: `tx_model` FAIL (mutants), `herschelite` PASS | run 27 |
 
 At the slow corner the chip's workload power of 22.1 mW splits into
@@ -97,18 +102,23 @@ run's own report lines.
 - The exciters must clear their interleaver and trellis state at the same
   field as `tx_model` after its reset, which the chip cannot enforce
   (design review, case 14, and the integration notes, section 4).
-- The density fill is drawn on the GDS alone, so the extracted parasitics of
-  both levels leave out its coupling.
+- The sign-off command's extraction leaves out the fill that each level's
+  DEF holds: the partition's parasitics came out the same with and without
+  it. Its timing of both levels is therefore without the fill, and so are
+  the partition's timing views, the board-timing sheet and the clock
+  report. The project's flat timing is run on the router's extraction of the
+  filled DEFs instead, which reads 1.7 to 3.3% more capacitance than
+  sign-off's without fill (run 28).
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
 - The chip's DRC marker files hold 807 Pad.fR markers where each bond pad
-  meets its I/O cell, and five Metal2 width and spacing markers on 5 nm
-  jogs of the partition's own routing, which the sign-off command does not
-  count, the first in the kit's pads and the second inside the partition,
-  whose own run shows none (run 23). They are not resolved.
+  meets its I/O cell, in the kit's pads, which the sign-off command does not
+  count. They are not resolved. The five Metal2 markers inside the
+  partition of runs 23 to 27 came from the chip's fill over it and are gone
+  (run 28).
 - In the board-timing sheet the tightest margin is the hold of `spi_mosi`
-  at the fast corner, 0.10 ns, and `ts_out_data[5]` carries 14 hold delay
+  at the fast corner, 0.10 ns (0.09 ns in flat timing with the fill), and `ts_out_data[5]` carries 14 hold delay
   cells on its scan-out path, which take about 7 ns of its functional setup
   margin; both meet their budgets.
 
