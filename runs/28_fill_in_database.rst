@@ -41,8 +41,11 @@ router's extraction of the same two DEFs, with the same rules, differed.
    [INFO RCX-0045] Extract 7137 nets, 47233 rsegs, 47233 caps, 58622 ccs       (both DEFs, sign-off)
    figures: setup_slack_ns=3.1081 hold_slack_ns=0.046025                       (both DEFs, sign-off)
 
-The table below gives the total wire capacitance of each extraction at the
-typical corner, over the nets that sign-off extracts.
+The chip's timing runs before and after did the same: its layout step held
+2,572,075 fill shapes after, none before, and the parasitics of both runs
+differ only in their date lines. The table below gives the total wire
+capacitance of each extraction at the typical corner, over the nets that
+sign-off extracts.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +270,8 @@ fill. The partition's sign-off does not run the density rules.
 Runs
 ====
 
+The runs behind this record are listed below.
+
 .. list-table::
    :header-rows: 1
 
@@ -285,15 +290,19 @@ Runs
    * - Chip DRC with density
      - ``signoff/herschelite.toml --only drc``
      - PARTIAL, drc passed
+   * - Chip layout checks
+     - ``signoff/herschelite.toml --only placement,macros,grid,routing,antenna,power,ir,lvs``
+     - PARTIAL, all eight passed
    * - Flat timing with the fill
      - ``make check-flat``
      - PASS
 
-The chip was not run whole on its filled DEF, so its routing, LVS,
-antenna, IR and power checks have not read the fill shapes, which now add
-2.57 million shapes to its database. The partition's whole run passed
-those checks on its own filled DEF. The router's extraction reads 1.7% more
-capacitance than sign-off's on the chip without fill, and 3.3% more on the
-partition, so ``check-flat`` judges the fill on parasitics that are a few
-percent more pessimistic than sign-off's. The board-timing sheet and the
-clock report still read sign-off's parasitics, without the fill.
+The chip was not run whole again. Its checks that read only the RTL, the
+netlist or the benches were not repeated, since its netlist and routed
+layout are those of run 27. Its routing check read the 2.57 million fill
+shapes in 1,178 s, against 1,568 s without them in run 27. The router's
+extraction reads 1.7% more capacitance than sign-off's on the chip without
+fill, and 3.3% more on the partition, so ``check-flat`` judges the fill on
+parasitics that are a few percent more pessimistic than sign-off's. The
+board-timing sheet and the clock report still read sign-off's parasitics,
+without the fill, and so do the partition's timing views.

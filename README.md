@@ -29,8 +29,11 @@ at `herschelite`, whose levels check reads the partition's whole run.
 
 Since run 28 each level's routed DEF holds the same metal fill as its GDS,
 and both sign-off configurations read the filled DEF. The partition's whole
-sign-off run passed on it, and so did the chip's timing and its DRC with
-the density rules. The chip has not been run whole on its filled DEF.
+sign-off run passed on it. At the chip, timing, DRC with the density rules
+and every layout check (placement, macros, grid, routing, antenna, power, IR
+and LVS) passed on it. The chip's checks of its RTL, netlist and benches
+were not run again, because its netlist and routed layout are those of
+run 27.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,9 +121,9 @@ run's own report lines.
   partition of runs 23 to 27 came from the chip's fill over it and are gone
   (run 28).
 - In the board-timing sheet the tightest margin is the hold of `spi_mosi`
-  at the fast corner, 0.10 ns (0.09 ns in flat timing with the fill), and `ts_out_data[5]` carries 14 hold delay
-  cells on its scan-out path, which take about 7 ns of its functional setup
-  margin; both meet their budgets.
+  at the fast corner, 0.10 ns (0.09 ns in flat timing with the fill), and
+  `ts_out_data[5]` carries 14 hold delay cells on its scan-out path, which
+  take about 7 ns of its functional setup margin; both meet their budgets.
 
 ## Build and test
 
