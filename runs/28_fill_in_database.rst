@@ -24,7 +24,9 @@ outline are all on TopMetal2.
    fill_parasitics: build/herschelite/filled.def, 2572075 fill shapes
 
 Both routed DEFs are byte for byte those of run 27, and so is the
-partition's layout in the chip's GDS.
+partition's layout in the chip's GDS. The fill script writes no time
+stamps, and a second run of it gave each level's filled GDS and DEF byte
+for byte.
 
 Sign-off and the fill
 =====================
@@ -294,7 +296,7 @@ The runs behind this record are listed below.
      - ``signoff/herschelite.toml --only placement,macros,grid,routing,antenna,power,ir,lvs``
      - PARTIAL, all eight passed
    * - Flat timing with the fill
-     - ``make check-flat``
+     - ``make check-flat`` on the netlists of the timing runs after
      - PASS
 
 The chip was not run whole again. Its checks that read only the RTL, the
