@@ -2,9 +2,9 @@
 .. 28_fill_in_database.rst : density fill in the routed databases
 .. ============================================================================
 
-===========================================
+============================================
 Run 28: density fill in the routed databases
-===========================================
+============================================
 
 Until run 27 the density fill stood in the chip's GDS alone, and the DEFs
 that sign-off extracts held none. Each level is now filled on its own GDS
