@@ -233,14 +233,22 @@ $(addprefix signoff-step-power-typ-,$(LEVELS)): signoff-step-power-typ-%:
 
 # The steps run one at a time, and -k carries on past a failed one. The
 # summary counts the step lines, and a make failure without one still fails.
+# Each line is passed on as it comes, since a buffering filter would hold
+# the log of a run of over an hour until its end.
 signoff:
 	@set -o pipefail; \
-	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-step-,$(SIGNOFF_STEPS)) 2>&1 | \
-	  awk '{ print; fflush() } \
-	       /^signoff step [^ ]+: PASS/ { passed++ } \
-	       /^signoff step [^ ]+: FAIL/ { failed++; names = names " " substr($$3, 1, length($$3) - 1) } \
-	       END { if (failed) print "signoff: failed steps:" names; \
-	             printf "signoff: %d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-step-,$(SIGNOFF_STEPS)) 2>&1 | { \
+	  passed=0; failed=0; names=""; \
+	  while IFS= read -r line; do \
+	    printf '%s\n' "$$line"; \
+	    case "$$line" in \
+	      "signoff step "*": PASS"*) passed=$$((passed + 1)) ;; \
+	      "signoff step "*": FAIL"*) failed=$$((failed + 1)); step=$${line#signoff step }; names="$$names $${step%%:*}" ;; \
+	    esac; \
+	  done; \
+	  if [ $$failed -gt 0 ]; then echo "signoff: failed steps:$$names"; fi; \
+	  printf 'signoff: %d passed, %d failed\n' $$passed $$failed; \
+	  [ $$failed -eq 0 ]; }
 
 # Release: the release bars on each level, after a make signoff, in
 # folders of their own so that the sign-off runs' reports stay in place.
