@@ -186,3 +186,13 @@ decided something.
      - 0
      - 0.606 chip, 0.138 ``tx_model``
      - ``31_fill_in_database.rst``
+   * - 32
+     - both
+     - release 1.0: make signoff from an empty build folder, release bars
+     - +1.276 chip, +3.108 ``tx_model`` (sign-off); +0.952 flat with the fill
+     - 0
+     - +0.033 chip, +0.046 ``tx_model`` (fast), sign-off; +0.040 flat with the fill
+     - 0
+     - 0
+     - 0.612 chip, 0.138 ``tx_model``
+     - ``32_release_1_0.rst``

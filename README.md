@@ -12,72 +12,68 @@ sequence. The chip holds about 30,000 standard cells, ten SRAM macros and a
 
 ![Routed chip](doc/herschelite_routed.png)
 
-The picture shows the routed chip that runs 24 and run 27 judged
-(`runs/README.rst`), without its supply grid: the frame store in the
+The picture shows the routed chip of release 1.0 (run 32,
+`runs/README.rst`), without its supply grid: the frame store in the
 southwest, the group memory along the north edge, the SCCC block above the
 frame store and `tx_model` in the southeast.
 
 ## Status
 
-Both levels are signed off. `make signoff` of commit f40d1a0, from a clean
-checkout, gave SIGNOFF PASS at `tx_model` and at `herschelite` in the func,
-shift, bist and capture modes at every corner, and every check of the
-project's own passed (run 27). `signoff/pending` is empty. The partition's
-own bench is now its primary bench, and the sign-off command's release bars
-pass at `tx_model` on that bench alone (run 28). They passed at
-`herschelite` in run 27, whose levels check read the partition's whole run.
+### Release 1.0
 
-Since run 27 the chip's flow places 319 spare cells and 106 tie cells for
-metal-only changes (plan, section 12). Run 30 rebuilt the chip with them,
-and every check of the sign-off command that it ran passed, with setup
-+1.276 ns and hold +0.033 ns at worst. That run left out drc, lvs, power,
-gatesim, mutants and the rest of a whole run, so the chip with spares is
-not yet signed off. The table below gives the signed-off figures of run 27.
+Release 1.0 is commit 3d5a004, signed off by run 32. `make signoff` from a
+clean checkout of that commit, with an empty build folder, passed all 18
+steps in 71 minutes: SIGNOFF PASS at `tx_model` (29 checks) and at
+`herschelite` (30 checks) in the func, shift, bist and capture modes at
+every corner, and every check of the project's own. `make release` then
+passed the sign-off command's release bars at both levels, at `tx_model` on
+its own bench alone. Release 1.0 holds the partition's own bench as its
+primary bench (run 28), 319 spare cells in the chip for metal-only changes
+(run 30) and the metal fill in each level's routed DEF (run 31).
 
-Since run 31 each level's routed DEF holds the same metal fill as its GDS,
-and both sign-off configurations read the filled DEF. The partition's whole
-sign-off run passed on it. At the chip, timing, DRC with the density rules
-and every layout check (placement, macros, grid, routing, antenna, power, IR
-and LVS) passed on it. The chip's checks of its RTL, netlist and benches
-were not run again, because its netlist and routed layout are those of
-run 27.
+`signoff/pending` holds one row of the project's own, `fill_parasitics`,
+whose reason starts with `tool:`. The sign-off command's extraction reads
+the fill shapes of the DEFs and leaves them out, so its timing is without
+the fill's coupling. The project's flat timing of both levels on the
+router's extraction of the filled DEFs stands in for it, and passes (run 31).
 
-| Target | Limit | Measured | Run |
+The table below gives the targets against release 1.0. Every figure comes
+from run 32 unless another run is named.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 in every mode | chip +1.560 ns (func and bist), +11.22 ns (shift), +12.05 ns (capture); `tx_model` +3.108 ns; +0.653 ns flat over both levels with the fill (run 31) | sign-off of each level; own flat timing |
-| Hold at the slow and fast corners | slack >= 0 in every mode | chip +0.188 ns slow, +0.047 ns fast in func, shift, bist and capture; `tx_model` +0.224 ns slow, +0.046 ns fast; flat with the fill +0.214 and +0.051 ns (run 31) | sign-off; own flat timing |
-| Insertion delay, clock pad to every sink | <= 3.5 ns | 3.158 ns slow, 1.429 ns fast, over both levels | own clock report |
-| Clock skew | <= 0.7 ns | 0.322 ns slow, 0.169 ns fast, over every flop and macro clock pin of both levels | own clock report |
-| Hold buffers | < 10% of cell area | 2.09% (2.40% chip, 0.76% `tx_model`) | own clock report |
+| Clock, setup at the slow corner with 5% OCV | 85 MHz, slack >= 0 in every mode | chip +1.276 ns (func and bist), +11.28 ns (shift), +12.16 ns (capture); `tx_model` +3.108 ns; +0.952 ns flat over both levels with the fill | sign-off of each level; own flat timing |
+| Hold at the slow and fast corners | slack >= 0 in every mode | chip +0.124 ns slow, +0.033 ns fast in func, shift, bist and capture; `tx_model` +0.224 ns slow, +0.046 ns fast; flat with the fill +0.147 and +0.040 ns | sign-off; own flat timing |
+| Insertion delay, clock pad to every sink | <= 3.5 ns | 3.070 ns slow, 1.389 ns fast, over both levels | own clock report |
+| Clock skew | <= 0.7 ns | 0.333 ns slow, 0.183 ns fast, over every flop and macro clock pin of both levels | own clock report |
+| Hold buffers | < 10% of cell area | 1.91% (2.17% chip, 0.76% `tx_model`) | own clock report |
 | Starting utilization | 53% | 53.0% chip, 53.3% `tx_model` at the floorplan | runs 04 and 01 |
 | Die | square, at most 3750 x 3750 um chip and 1020.48 x 1251.18 um `tx_model` | 3750 x 3750 um (core 3024 x 3024 um); 1020.48 x 1251.18 um | sign-off goals |
-| Static IR drop at the slow corner | <= 3% per rail (2.0% chip, 1.0% `tx_model`) | chip 0.46% VDD, 0.50% VSS; `tx_model` 0.027% VDD, 0.023% VSS | sign-off ir |
-| Current density | within the technology LEF | worst 0.159 of the limit (TopMetal1, VSS) | own current-density check |
-| Power, workload at the slow corner | none | 22.1 mW chip, including 3.76 mW of `tx_model`; 26.3 mW and 4.62 mW at the typical corner (plan, section 8) | sign-off power |
+| Static IR drop at the slow corner | <= 3% per rail (2.0% chip, 1.0% `tx_model`) | chip 0.48% VDD, 0.52% VSS; `tx_model` 0.027% VDD, 0.023% VSS | sign-off ir |
+| Current density | within the technology LEF | worst 0.155 of the limit (TopMetal1, VSS) | own current-density check |
+| Power, workload at the slow corner | none | 22.4 mW chip, including 3.76 mW of `tx_model`; 26.8 mW and 4.62 mW at the typical corner (plan, section 8) | sign-off power |
 | Frame encoding time | <= 25,500 cycles | 11,739 cycles (`FIGURE encode_cycles`) | bench run `workload` |
 | Emitted packets against the model | byte-identical | every packet of every bench run, on RTL and netlists | sign-off bench and gatesim |
-| Cells | about 32,000 | 30,291 standard cells at synthesis (24,965 chip, 5,326 `tx_model`), `LANES` = 2 | sign-off size |
-| DRC, LVS | clean, no waiver | clean at both levels, density fill included | sign-off drc and lvs |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; release bars: `tx_model` PASS (run 28), `herschelite` PASS | run 27 |
+| Cells | about 32,000 | 30,291 standard cells at synthesis (24,965 chip, 5,326 `tx_model`), `LANES` = 2; 33,419 placed in the chip with 319 spares and 106 ties | sign-off size and placement |
+| DRC, LVS | clean, no waiver | clean at both levels, with the fill in the GDS and the DEF; the kit's 807 recommended Pad.fR markers are noted (run 29) | sign-off drc and lvs |
+| Mutants at a release | 85% of 30, 70% of 20 in control logic | chip 28 of 30 and 17 of 20; `tx_model` 26 of 30 and 18 of 20 on its own bench | sign-off mutants |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, and the release bars at both | run 32 |
 
-At the slow corner the chip's workload power of 22.1 mW splits into
-4.33 mW of clock network, 8.82 mW sequential, 0.39 mW combinational,
+At the slow corner the chip's workload power of 22.4 mW splits into
+4.66 mW of clock network, 8.84 mW sequential, 0.39 mW combinational,
 4.60 mW in the macros (the SRAMs and `tx_model`) and 3.91 mW in the pads.
-At the typical corner the chip takes 26.3 mW, and the static drop is 0.44%
-on VDD and 0.48% on VSS. The plan (section 8) gives both corners by group
-and level (run 27).
+At the typical corner the chip takes 26.8 mW, and the static drop is 0.46%
+on VDD and 0.50% on VSS. The plan (section 8) gives both corners by group
+and level for run 27, whose figures lie within 2% of these.
 
-Every figure without another run named comes from run 27, the
-`make signoff` of commit f40d1a0 from a clean checkout, whose layouts are
-byte for byte those of runs 24 and 25. The run records in `runs/` give each
-run's own report lines.
+The run records in `runs/` give each run's own report lines.
 
 ### Closed
 
 - Specification, interface, design review, pad list, board-timing sheet,
   clock report and integration notes (`doc/`), with the reference model and
   its generated cases (`model/`, `tests/cases/`). The pad list, board-timing
-  sheet and clock report are generated from the signed-off layouts.
+  sheet and clock report are generated from the layouts of release 1.0.
 - Full RTL of both levels with all ten SRAMs at their mission sizes. RTL
   freeze is declared in the plan (section 10).
 - The self-checking chip testbench (`tb/`), whose eleven runs pass on the RTL
@@ -85,30 +81,34 @@ run's own report lines.
   and the partition's own bench, its primary bench, which alone catches 26
   of the partition's 30 mutants and 18 of 20 in control logic. Its workload
   run plays the chip's workload traffic at the partition's ports and gives
-  the partition's power.
+  the partition's power (plan, section 11).
 - Constraints by mode (func, shift, bist and capture) for both levels, each
   exception with its reason.
 - Synthesis, floorplan, pad ring, macro placement, power grid, scan swap and
   stitch, clock root, trunk and tree, routing, hold repair in the test
   modes, seal ring and fill of both levels, rebuilt by `make signoff`.
+- The metal fill of each level in its routed DEF as well as its GDS, with
+  the chip's fill kept off the partition's layers. The five Metal2 markers
+  that the chip's fill over the partition caused are gone (run 31).
 - Spare gates and flip-flops in every unit of the chip, with their own check
   after placement, a faulty case and a report of the routed spares and
   the clock leaves near them (plan, section 12, and run 30).
 - The project's own checks, each shown to fail on a bad input: equivalence
   of the placed netlists, the four-state reset simulation, the scan shift
   through all eight chains, the floorplan and scan check, the clock report,
-  flat timing in every mode, current density, the pad list and the
-  board-timing sheet.
+  flat timing in every mode on the filled parasitics, current density, the
+  spare cells, the pad list and the board-timing sheet.
 - Hand-off views of both levels by `make handoff` (GDS, LEF, Liberty per
   corner, netlist, SPEF per corner, SDC per mode) with a manifest.
 
 ### Open
 
-- The chip with spare cells has had no whole sign-off run. Run 30 left out
-  drc, lvs, power, ir, crossings, gatesim and mutants, and its setup and
-  hold slack lie more than 2% from `runs/signoff.csv`, so a whole run with
-  `--record` must record them anew. The board-timing sheet and the clock
-  report in `doc/` still come from the layout of run 27.
+- The sign-off command's extraction leaves out the fill that each level's
+  DEF holds, so its timing of both levels is without the fill, and so are
+  the partition's timing views, the board-timing sheet and the clock
+  report (`signoff/pending`, `fill_parasitics`). The project's flat timing
+  runs on the router's extraction of the filled DEFs instead, which reads
+  1.7 to 3.3% more capacitance than sign-off's without fill (run 31).
 - Six of the partition's mutants survive both benches, because no input
   that the interface allows shows them at a port (run 28). Mutant 2
   exchanges the lanes of an interleaver read and of its write alike, and
@@ -128,25 +128,23 @@ run's own report lines.
 - The exciters must clear their interleaver and trellis state at the same
   field as `tx_model` after its reset, which the chip cannot enforce
   (design review, case 14, and the integration notes, section 4).
-- The sign-off command's extraction leaves out the fill that each level's
-  DEF holds: the partition's parasitics came out the same with and without
-  it. Its timing of both levels is therefore without the fill, and so are
-  the partition's timing views, the board-timing sheet and the clock
-  report. The project's flat timing is run on the router's extraction of the
-  filled DEFs instead, which reads 1.7 to 3.3% more capacitance than
-  sign-off's without fill (run 31).
+- The chip's DRC marker files hold 807 Pad.fR markers, which the sign-off
+  command notes and does not count. Pad.fR is a recommended rule of the
+  kit's deck (pads, section 6.9: a metal exit length of at least 7 um), and
+  every one of the markers comes from the kit's I/O cells paired with the
+  flow's bond pad. The kit's own bond pad cell trips it against the same
+  I/O cells, so the bond pads stay as placed (run 29).
+- The kit's extra DRC rules are not run on the chip, which a release of
+  over 10,000 cells leaves out.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
-- The chip's DRC marker files hold 807 Pad.fR markers where each bond pad
-  meets its I/O cell, in the kit's pads, which the sign-off command does not
-  count. They are not resolved. The five Metal2 markers inside the
-  partition of runs 23 to 27 came from the chip's fill over it and are gone
-  (run 31).
 - In the board-timing sheet the tightest margin is the hold of `spi_mosi`
-  at the fast corner, 0.10 ns (0.09 ns in flat timing with the fill), and
-  `ts_out_data[5]` carries 14 hold delay cells on its scan-out path, which
-  take about 7 ns of its functional setup margin; both meet their budgets.
+  at the fast corner, 0.09 ns, and `ts_out_data[5]` carries 14 hold delay
+  cells on its scan-out path, which take about 7 ns of its functional setup
+  margin; both meet their budgets.
+- No metal-only change has yet been made on release 1.0, so the spare
+  cells' procedure (plan, section 12.4) is untried on the released layout.
 
 ## Build and test
 
@@ -156,8 +154,9 @@ The test command, which CI runs, is:
 make check
 ```
 
-It runs the model's self-checks, the sign-off command's lock, design and
-bench checks on both levels, the four-state reset simulation, both levels
+It runs the model's self-checks, the sign-off command's lock, design,
+bench, mutant and coverage checks on both levels, the four-state reset
+simulation, both levels
 through placement with the placement checks, the floorplan and scan check,
 the equivalence check and the early sign-off runs, and ends with a line of
 passed and failed steps. Other targets are listed by `make help`.
@@ -168,8 +167,9 @@ corner, runs the project's own checks on the signed-off layouts,
 regenerates the pad list, board-timing sheet and clock report into `doc/`,
 and collects the hand-off views into `build/handoff` (`make handoff`). It
 ends with a count of passed and failed steps. `make release` then applies
-the sign-off command's release bars to each level. `build/` holds every
-generated file and may be a link to a larger disk.
+the sign-off command's release bars to each level, and `make
+pad-rule-probe` runs the kit's pad rules on its pad pairs alone (run 29).
+`build/` holds every generated file and may be a link to a larger disk.
 
 ## Tools
 
