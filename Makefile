@@ -11,6 +11,7 @@ include makefiles/handoff.mk
 include tools/equivalence.mk
 include makefiles/chip.mk
 include makefiles/docs.mk
+include makefiles/eco.mk
 
 SHELL  := /bin/bash
 BUILD  := $(CURDIR)/build
@@ -222,3 +223,9 @@ help:
 	@echo "  signoff     every level to GDS, the sign-off command, the own checks and the hand-off"
 	@echo "  release     the sign-off command's release bars on each level, after make signoff"
 	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
+	@echo "  eco-rtl     the sources with eco/irq_active_low.patch applied, in build/eco/src"
+	@echo "  eco-synth   synthesis of the patched chip into build/eco/synth"
+	@echo "  eco-cells   register-block cells that differ after synthesis, into build/eco/cells.txt"
+	@echo "  eco-netlist eco/irq_active_low.eco applied to the released netlist, into build/eco/netlist"
+	@echo "  eco-bench   the chip bench on the patched copy (ECO_BENCH_OUT, default build/eco/bench)"
+	@echo "  eco-bench-bad  the patched bench on the released register file, which must fail"

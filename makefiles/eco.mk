@@ -1,0 +1,87 @@
+# ============================================================================
+# eco.mk : patched copy of the sources and its synthesis
+# ============================================================================
+
+ECO_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_BUILD := $(ECO_ROOT)/build/eco
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_PATCH := $(ECO_ROOT)/eco/irq_active_low.patch
+ECO_LIST  := $(ECO_ROOT)/eco/irq_active_low.eco
+ECO_DIRS  := rtl tb model tests signoff design.json doc flow constraints
+
+ECO_BENCH_OUT ?= $(ECO_BUILD)/bench
+ECO_BAD_OUT   ?= $(ECO_BUILD)/bench_bad
+
+.PHONY: eco-rtl eco-synth eco-synth-release eco-cells eco-netlist eco-bench eco-bench-bad
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# The copy is made afresh each time, so that the patch always meets the
+# released files and a rejected hunk stops the target.
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cd $(ECO_ROOT) && cp -r $(ECO_DIRS) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $(ECO_PATCH)
+	cp $(ECO_ROOT)/eco/bench.toml $(ECO_SRC)/signoff/eco_bench.toml
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched chip
+# ----------------------------------------------------------------------------
+# The released settings, constraints and partition views apply, and only
+# the RTL list and the output folder point at the copy.
+eco_rtl_files = $$(python3 -c 'import json,sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+                  $(ECO_SRC)/design.json $(ECO_SRC))
+
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory -f flow/herschelite/config.mk -f tools/synth.mk synthesis \
+	  SYNTH_DIR=$(ECO_BUILD)/synth SYNTH_RTL="$(eco_rtl_files)"
+
+# The released RTL under the same settings, as the reference of the cell
+# list. Synthesis without the partition's views maps the whole chip a little
+# differently, so the released netlist itself serves only where they exist.
+eco-synth-release:
+	$(MAKE) --no-print-directory -f flow/herschelite/config.mk -f tools/synth.mk synthesis \
+	  SYNTH_DIR=$(ECO_BUILD)/synth_release
+
+ECO_REFERENCE ?= $(ECO_BUILD)/synth_release/herschelite.v
+
+# Cells of the register block that differ from the reference netlist
+eco-cells:
+	python3 $(ECO_ROOT)/scripts/eco_cells.py --module spi_port --release $(ECO_REFERENCE) \
+	  --patched $(ECO_BUILD)/synth/herschelite.v --output $(ECO_BUILD)/cells.txt
+
+# The hand-made gate list applied to the released netlist, and what it
+# changes there. The list names the released cells and nets, so it is
+# refused if any of them is gone.
+ECO_RELEASED := $(ECO_ROOT)/build/synth/herschelite/herschelite.v
+
+eco-netlist:
+	mkdir -p $(ECO_BUILD)/netlist
+	python3 $(ECO_ROOT)/scripts/eco_apply.py --netlist $(ECO_RELEASED) --module spi_port --list $(ECO_LIST) \
+	  --output $(ECO_BUILD)/netlist/herschelite.v
+	python3 $(ECO_ROOT)/scripts/eco_cells.py --module spi_port --release $(ECO_RELEASED) \
+	  --patched $(ECO_BUILD)/netlist/herschelite.v --output $(ECO_BUILD)/netlist/cells.txt
+
+# ----------------------------------------------------------------------------
+# Bench of the patched copy
+# ----------------------------------------------------------------------------
+# Run from the copy, with the chip's limits unchanged, under the chip lock.
+eco-bench: eco-rtl
+	mkdir -p $(dir $(SIGNOFF_LOCK))
+	cd $(ECO_SRC) && flock $(SIGNOFF_LOCK) signoff run signoff/eco_bench.toml --only design,bench \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_BENCH_OUT)
+
+# The patched bench on the released register file must fail. The failing
+# runs and their first lines are printed.
+eco-bench-bad: eco-rtl
+	rm -rf $(ECO_BUILD)/src_bad
+	cp -r $(ECO_SRC) $(ECO_BUILD)/src_bad
+	cp $(ECO_ROOT)/rtl/register_file.sv $(ECO_BUILD)/src_bad/rtl/
+	mkdir -p $(dir $(SIGNOFF_LOCK))
+	@cd $(ECO_BUILD)/src_bad && if flock $(SIGNOFF_LOCK) signoff run signoff/eco_bench.toml --only bench \
+	    -j $(SIGNOFF_JOBS) --out $(ECO_BAD_OUT); then \
+	  echo "eco-bench-bad: the patched bench passed on the released register file"; exit 1; \
+	fi; \
+	grep -H "BENCH FAIL" $(ECO_BAD_OUT)/bench/run.*.log
