@@ -59,7 +59,9 @@ The board brings the part up as follows.
    SPI port takes a transfer that starts with it.
 4. COLUMNS, PARITY, RATES, SLOT_MAP_LO, SLOT_MAP_HI and IRQ_MASK are
    written. COLUMNS, PARITY and RATES apply from the next PUSI packet of the
-   ensemble stream, and the slot map from the next slot.
+   ensemble stream, and the slot map from the next slot. A board with an
+   active-low interrupt input writes CONTROL with bit 4 set before them
+   (section 2.1).
 5. Both streams are started, and the first frame-start mark is held back as
    section 3 gives.
 
@@ -67,6 +69,44 @@ Setting CONTROL bit 0 holds the core datapath, the transmitter model with
 it, in reset until the bit is cleared, and the registers keep their values.
 Bits 1 and 2 hold one receiver each and leave the model running
 (Herschelite-MHPP interface, section 6).
+
+2.1 Interrupt line
+------------------
+
+``irq`` is an output pad that drives the line whenever the chip is
+powered. It is active high after every reset. Revision 0x11 (VERSION reads
+0x11) can make it active low with CONTROL bit 4 (Herschelite-MHPP
+interface, section 4.2), and the board's use of the line depends on its
+interrupt input, as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interrupt input
+     - Revision
+     - CONTROL bit 4
+     - Line before the first CONTROL write
+   * - active high
+     - 0x10 or 0x11
+     - 0
+     - low, not asserted
+   * - active low
+     - 0x11
+     - 1
+     - low, read as asserted
+
+An active-low input sees the interrupt asserted from power-up through reset
+until software has set CONTROL bit 4, with no event behind it. The board
+must therefore keep that interrupt masked in its controller until CONTROL
+has been written with bit 4 set and read back, and clear any interrupt that
+the controller latched meanwhile. A pull-up on the line sets its level only
+while the pad does not drive it, that is before the supplies are up, so it
+cannot replace the mask. The line is low again whenever ``rst_n`` is
+asserted, and the same sequence then applies after its release.
+
+Every later write of CONTROL must keep bit 4 set, the soft resets and BIST
+start included, or the line falls to its asserted level for as long as the
+bit is clear.
 
 3. Streams
 ==========
@@ -195,12 +235,13 @@ slow corner and +0.046 ns at the fast corner.
 5.3 Memory BIST
 ---------------
 
-BIST runs in functional mode and is started by writing 0x08 to CONTROL
-over SPI. STATUS bit 6 reads 1 from that write on. While the test runs, the
-receivers, the core datapath and ``tx_model`` are held in reset, TS bytes
-are ignored and ``ts_out_valid`` stays low. The registers stay accessible,
-so STATUS and EVENTS can be polled. The transmitter model tests its own two
-SRAMs in the same time.
+BIST runs in functional mode and is started by writing 0x08 to CONTROL over
+SPI, or 0x18 where CONTROL bit 4 is in use (section 2.1). STATUS bit 6 reads
+1 from that write on. While the test runs, the receivers, the core datapath
+and ``tx_model`` are held in reset, TS bytes are ignored and
+``ts_out_valid`` stays low. The registers stay accessible, so STATUS and
+EVENTS can be polled. The transmitter model tests its own two SRAMs in the
+same time.
 
 At the end EVENTS bit 5 is set, which drives ``irq`` when IRQ_MASK bit 5 is
 set, STATUS bit 6 returns to 0 and STATUS bit 7 gives the result (1 for a

@@ -75,7 +75,8 @@ The signal pins are listed below. Inputs are ``sg13g2_IOPadIn`` and outputs
    * - ``irq``
      - out
      - north
-     - High while any unmasked event is set
+     - Interrupt, high while any unmasked event is set, inverted by CONTROL
+       bit 4 in revision 0x11 (section 4.2)
    * - ``status``
      - out
      - north
@@ -159,7 +160,8 @@ at all other times. A write takes effect only after all 24 bits. Raising
 ============
 
 The registers are eight bits wide and are listed below. Unlisted addresses
-read zero and ignore writes.
+read zero and ignore writes. The two revisions of the chip differ only in
+VERSION and CONTROL bit 4 (section 4.1).
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +179,15 @@ read zero and ignore writes.
    * - 0x01
      - VERSION
      - RO
-     - 0x10
-     - Design version
+     - 0x10, 0x11
+     - Design revision (section 4.1)
    * - 0x02
      - CONTROL
      - RW
      - 0x00
      - [0] core datapath reset, [1] main receiver reset, [2] ensemble
-       receiver reset, [3] BIST start (reads 0)
+       receiver reset, [3] BIST start (reads 0), [4] IRQ_ACTIVE_LOW in
+       revision 0x11 (section 4.2), reads 0 in revision 0x10
    * - 0x03
      - COLUMNS
      - RW
@@ -255,6 +258,69 @@ read zero and ignore writes.
      - RO
      - 0
      - Initialization bytes chosen by the transmitter model, modulo 256
+
+4.1 Revisions
+-------------
+
+The revisions are told apart by VERSION, as the table below gives.
+Revision 0x11 is a metal-only change of revision 0x10 and keeps its pins
+and every other register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VERSION
+     - CONTROL bit 4
+     - ``irq``
+   * - 0x10
+     - not present, reads 0 and ignores writes
+     - active high
+   * - 0x11
+     - IRQ_ACTIVE_LOW, read-write, reset 0
+     - active high with bit 4 at 0, active low with bit 4 at 1
+
+4.2 Interrupt
+-------------
+
+An event drives ``irq`` while both its EVENTS bit and its IRQ_MASK bit are
+set. ``irq`` is a register on ``clk``, and its level follows the table below.
+Revision 0x10 behaves as revision 0x11 with CONTROL bit 4 at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTROL bit 4
+     - Unmasked events
+     - ``irq``
+   * - 0
+     - none
+     - low
+   * - 0
+     - one or more
+     - high
+   * - 1
+     - none
+     - high
+   * - 1
+     - one or more
+     - low
+
+A change of EVENTS, IRQ_MASK or CONTROL bit 4 reaches ``irq`` one ``clk``
+cycle after the register itself changes.
+
+``rst_n`` clears CONTROL bit 4 and the ``irq`` register, so ``irq`` is low
+from the assertion of ``rst_n`` until software sets the bit. An active-low
+interrupt input reads this level as asserted, although no event is set. Once
+bit 4 is set with no unmasked event, ``irq`` rises one ``clk`` cycle later
+and stays high until an unmasked event is set. The board's side of this is
+given in the integration notes (Herschelite-MHPP integration notes, section
+2.1).
+
+Every write of CONTROL loads bit 4 together with the soft-reset and BIST
+start bits. Software that uses the active-low polarity must therefore set
+bit 4 in each CONTROL write, for example 0x11 and then 0x10 for a core
+datapath reset, and 0x18 for BIST start. A write with bit 4 clear turns
+``irq`` back to active high.
 
 5. Requests that meet
 =====================
