@@ -1,0 +1,318 @@
+.. ============================================================================
+.. README.rst : revision 0x11 patch and gate change
+.. ============================================================================
+
+==============================
+Herschelite-MHPP revision 0x11
+==============================
+
+1. Design
+=========
+
+Revision 0x11 adds CONTROL bit 4, IRQ_ACTIVE_LOW, which inverts ``irq``, and
+reads 0x11 in VERSION. It is made as a metal-only change of the released
+chip, so the released RTL, scripts and layout stay as they are and ``make``
+still builds them. The RTL and bench changes stand in a patch that make
+applies to a copy of the sources. The interface gives the function
+(Herschelite-MHPP interface, sections 4.1 and 4.2).
+
+The files of this folder are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``irq_active_low.patch``
+     - Unified diff of ``rtl/register_file.sv``, ``tb/herschelite_tb.sv``,
+       ``tb/README.rst`` and ``design.json``, applied with ``patch -p1`` or
+       ``git apply``
+   * - ``irq_active_low.eco``
+     - The gate change on the released netlist of ``spi_port`` (section 5)
+   * - ``bench.toml``
+     - Sign-off configuration of the patched copy's bench, with the chip's
+       limits file included unchanged
+
+The register file gains one register and three small changes. The bit is
+loaded by every CONTROL write, ``irq``'s next state becomes
+``(|(events & irq_mask)) ^ irq_active_low`` so that ``irq`` stays a
+register, CONTROL reads the bit back in bit 4, and VERSION_VALUE becomes
+0x11. No port and no other register changes, and ``tx_model`` is untouched.
+
+The reference model needs no change. Its register view holds only the
+configuration registers that the cases write (COLUMNS, PARITY, RATES and
+SLOT_MAP), not CONTROL, VERSION or ``irq``.
+
+2. Make targets
+===============
+
+The targets of ``makefiles/eco.mk`` are listed below. Each writes under
+``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``eco-rtl``
+     - Copies ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``signoff/``,
+       ``doc/``, ``flow/``, ``constraints/`` and ``design.json`` into
+       ``build/eco/src`` afresh and applies the patch there. A rejected hunk
+       stops it. The design check of the sign-off command reads the
+       specification, flow settings and constraints that ``design.json``
+       names, so those folders are copied too
+   * - ``eco-synth``
+     - Synthesizes the patched chip into ``build/eco/synth`` with the
+       released settings, constraints and partition views, through
+       ``tools/synth.mk`` with ``SYNTH_RTL`` and ``SYNTH_DIR`` pointed at the
+       copy
+   * - ``eco-synth-release``
+     - The released RTL under the same settings, into
+       ``build/eco/synth_release``, as the reference of ``eco-cells``
+   * - ``eco-cells``
+     - Cells of ``spi_port`` that differ between the two syntheses, into
+       ``build/eco/cells.txt`` (``ECO_REFERENCE`` chooses the reference)
+   * - ``eco-netlist``
+     - Applies ``irq_active_low.eco`` to ``build/synth/herschelite/herschelite.v``
+       and lists what it changes, into ``build/eco/netlist``
+   * - ``eco-bench``
+     - The sign-off command's design and bench checks on the copy, under the
+       chip lock, into ``ECO_BENCH_OUT`` (``build/eco/bench`` by default)
+   * - ``eco-bench-bad``
+     - The patched bench on the released ``register_file.sv``, which must
+       fail. It prints every failing bench line
+
+3. Bench
+========
+
+3.1 Checks
+----------
+
+The new checks stand in the twelfth run, irq_polarity, and in the VERSION
+reads of the spi and test_mode runs. The run plays the lost_sync case with
+every event unmasked, and its checks are listed below with the input on
+which each was seen to fail. A check that the released RTL passes tests
+behaviour that revision 0x10 already has, so a faulty variant of the patched
+register file stands in for it (section 3.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Seen to fail on
+   * - VERSION in the spi, test_mode and irq_polarity runs
+     - 0x11, also in test mode
+     - released RTL
+   * - CONTROL after ``rst_n``
+     - 0x00
+     - variant A
+   * - CONTROL with bit 4 written 1, and with bits 4 and 1
+     - 0x10 and 0x12, ``irq`` high without events
+     - released RTL
+   * - CONTROL with bit 4 written 0
+     - 0x00, ``irq`` low without events
+     - variant B
+   * - CONTROL and ``irq`` after ``rst_n`` with bit 4 set before it
+     - 0x00, ``irq`` low
+     - variant A
+   * - ``irq`` in traffic with bit 4 at 1
+     - low with events, high without
+     - released RTL
+   * - ``irq`` in traffic with bit 4 at 0
+     - high with events, low without
+     - variant B
+   * - Bit 4 written with events set, in traffic
+     - ``irq`` at the new polarity's asserted level
+     - released RTL
+   * - Both polarities read with and without events in traffic
+     - at least once each
+     - the run playing the small case, which sets no event
+   * - EVENTS cleared in traffic and left at the end
+     - together the case's EVENTS value
+     - variant C
+   * - ``irq`` after an IRQ_MASK write, the reference count
+     - more than 0 cycles
+     - variant B
+   * - ``irq`` after bit 4 is set or cleared with an event pending
+     - the reference count of ``clk`` cycles (205)
+     - released RTL, variants D (204) and E (206)
+   * - ``irq`` after the pending event is cleared with bit 4 at 1
+     - the reference count
+     - released RTL
+   * - ``irq`` after the last event is cleared and bit 4 written 0
+     - low
+     - variant B
+
+The count runs from a write started 1 ns after a rising ``clk`` edge to the
+edge at which ``irq`` reaches its level. An IRQ_MASK write passes the same
+registers on its way to ``irq`` as a CONTROL write, so a logic change
+between the bit and the ``irq`` register that moves ``irq`` by a cycle
+either way changes the count. The run also matches every output packet and
+the end-of-case counters as the lost_sync run does.
+
+3.2 Runs
+--------
+
+The sign-off command's design and bench checks gave the results below. The
+reference for the patched bench on the released RTL is ``eco-bench-bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Runs
+     - Result
+     - Simulation time
+   * - Patched copy (``make eco-bench``)
+     - 12
+     - design 14 of 14, bench 18 of 18 items passed
+     - 25.5 s
+   * - Released tree (``signoff/herschelite.toml --only design,bench``)
+     - 11
+     - design 14 of 14, bench 17 of 17 items passed
+     - 23.8 s
+   * - Patched bench, released register file (``make eco-bench-bad``)
+     - 12
+     - bench failed: spi (2 errors), test_mode (1) and irq_polarity (10),
+       the other nine runs passed
+     - 24.6 s
+
+3.3 Variants
+------------
+
+Each variant below is the patched register file with one edit. They were
+simulated once with the patched bench outside the sign-off command and are
+not kept. Variants of an absent inversion, an
+absent read-back and VERSION 0x10 failed the same checks as the released
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Edit
+   * - A
+     - ``irq_active_low`` resets to 1
+   * - B
+     - A CONTROL write can set the bit but not clear it
+   * - C
+     - EVENTS bit 7 is never set
+   * - D
+     - ``irq`` is the old register XORed with the bit after it
+   * - E
+     - The bit reaches the XOR through one more register
+
+4. Synthesis
+============
+
+The partition's views (``build/tx_model/views``) are missing in this build,
+so ``eco-synth`` and ``eco-synth-release`` left ``tx_model`` a black box
+without timing. The released netlist was synthesized with the views. The
+cell counts by ``units.txt`` are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - ``spi_port`` cells
+     - ``spi_port`` registers
+   * - Released, with the partition's views
+     - 24,921
+     - 5,592
+     - 567
+     - 147
+   * - Released RTL, same settings as the patch
+     - 25,008
+     - 5,592
+     - 565
+     - 147
+   * - Patched
+     - 25,041
+     - 5,593
+     - 576
+     - 148
+
+Against the released RTL under the same settings, ``eco-cells`` finds one
+register added (``u_registers.irq_active_low``), 73 registers whose input
+logic is built differently, 290 cells added and 281 removed in ``spi_port``.
+Synthesis rebuilds most of the block for the change, so its netlist is no
+guide to a metal-only change, and the gate change below was made by hand.
+
+5. Gate change
+==============
+
+The change maps onto five cells of the released netlist of ``spi_port``,
+listed below with the three pins that move. Net and cell names are those of
+``build/synth/herschelite/herschelite.v`` in this build. The names in the
+routed layout differ where scan swap and repair changed them, but every
+register keeps its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Connections
+   * - ``u_registers.irq_active_low``
+     - ``sg13g2_dfrbp_1``
+     - CLK ``clk``, RESET_B ``rst_n``, D from the mux below
+   * - ``eco_irq_active_low_mux``
+     - ``sg13g2_mux2_1``
+     - A0 the bit, A1 ``u_registers.write_data[4]``, S ``_0024_`` (the
+       CONTROL write enable, output of the and4 ``_0438_`` that also loads
+       ``soft_resets``)
+   * - ``eco_irq_polarity``
+     - ``sg13g2_xor2_1``
+     - A ``_0420_`` (the nand4 ``_0839_``, ``|(events & irq_mask)``), B the
+       bit, X to the D pin of ``u_registers.irq``, moved from ``_0420_``
+   * - ``eco_read_control``
+     - ``sg13g2_a21o_1``
+     - A1 ``_0185_`` (read address 0x02), A2 the bit, B1 ``_0251_``, X to
+       pin A2 of the o21ai ``_0669_`` of read bit 4, moved from ``_0251_``
+   * - ``eco_read_version``
+     - ``sg13g2_a22oi_1``
+     - A1 ``_0170_``, A2 ``frames_done[0]``, B1 ``_0187_``, B2 ``_0152_``
+       (together read address 0x01), Y to pin D of the nand4 ``_0586_`` of
+       read bit 0, moved from ``_0171_``
+
+The a22oi takes the place of the nand2 ``_0585_`` (read address 0x0D with
+``frames_done[0]``), which is left without a load. ``make eco-netlist``
+applies the list and finds one register and four cells added, two cells
+rewired and none removed, and the rest of the netlist unchanged. The list
+was also simulated once with the twelve bench runs, with ``spi_port`` at
+gate level with the list applied and the rest at RTL, on plain zero-delay
+cell models written from the kit's Liberty functions. Every run passed,
+and the released ``spi_port`` netlist failed the same checks as the released
+RTL. That harness is not kept, and the list is not proved equivalent to the
+patched RTL nor timed.
+
+6. Scan
+=======
+
+A metal-only change can use only cells that are already placed, and the
+spare flip-flop that holds the new bit, ``sg13g2_dfrbp_1``, has reset but no
+scan input. The bit therefore stays off the eight scan chains, whose lengths
+and order are unchanged. The scan test neither loads nor observes it, so the
+bit, its write-enable mux and the XOR path in ``irq``'s next state are not
+covered by the scan test, nor is the bit's input of the read-back gate of
+CONTROL bit 4. Pattern generation must take the flip-flop as
+an unknown. The bit and its paths can be tested only functionally, by
+writing and reading CONTROL bit 4 over SPI and observing ``irq``.
+
+7. Open
+=======
+
+- Only the design and bench checks of the sign-off command were run on the
+  patched copy. Coverage, mutants and the gate simulation were not run.
+- The gate change rests on the simulation of section 5, not on an
+  equivalence proof, and its added cells were not timed.
+- No step of ``flow/`` places spare cells, so the spare flip-flop and gates
+  that the change needs must be found in the routed layout.
+- The project's scan chain check fails on a flip-flop without scan, so it
+  needs the new flip-flop as an exception before it can judge the changed
+  layout.
+- The reset value of the bit cannot fail on the released RTL, which reads 0
+  there. Variant A shows the check failing.

@@ -135,6 +135,12 @@ ends with a count of passed and failed steps. `make release` then applies
 the sign-off command's release bars to each level. `build/` holds every
 generated file and may be a link to a larger disk.
 
+Revision 0x11 (CONTROL bit 4 inverts `irq`, VERSION reads 0x11) is a
+metal-only change of the released chip. Its RTL and bench changes stand as
+a patch in `eco/`, which `make eco-rtl` applies to a copy in
+`build/eco/src`, and `eco/README.rst` gives its targets, checks and gate
+change.
+
 ## Tools
 
 The project needs the installed tools below.
@@ -162,4 +168,5 @@ The project needs the installed tools below.
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review, pad list, board timing, clock report, integration notes |
 | `runs/` | Table of layout runs and their records |
+| `eco/` | Patch and gate change of revision 0x11, with their notes |
 | `tools/` | Everything that names the team's own tools |
