@@ -225,6 +225,7 @@ help:
 	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
 	@echo "  eco-rtl     the sources with eco/irq_active_low.patch applied, in build/eco/src"
 	@echo "  eco-synth   synthesis of the patched chip into build/eco/synth"
+	@echo "  eco-synth-release  the released RTL with the same settings, into build/eco/synth_release"
 	@echo "  eco-cells   register-block cells that differ after synthesis, into build/eco/cells.txt"
 	@echo "  eco-netlist eco/irq_active_low.eco applied to the released netlist, into build/eco/netlist"
 	@echo "  eco-bench   the chip bench on the patched copy (ECO_BENCH_OUT, default build/eco/bench)"
