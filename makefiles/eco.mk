@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : patched copy of the sources and its synthesis
+# eco.mk : revision 0x11, sources, synthesis and metal-only layout
 # ============================================================================
 
 ECO_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -12,7 +12,8 @@ ECO_DIRS  := rtl tb model tests signoff design.json doc flow constraints
 ECO_BENCH_OUT ?= $(ECO_BUILD)/bench
 ECO_BAD_OUT   ?= $(ECO_BUILD)/bench_bad
 
-.PHONY: eco-rtl eco-synth eco-synth-release eco-cells eco-netlist eco-bench eco-bench-bad
+.PHONY: eco-rtl eco-synth eco-synth-release eco-cells eco-netlist eco-bench eco-bench-bad \
+        eco-layout eco-gds eco-signoff
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -25,6 +26,8 @@ eco-rtl:
 	cd $(ECO_ROOT) && cp -r $(ECO_DIRS) $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $(ECO_PATCH)
 	cp $(ECO_ROOT)/eco/bench.toml $(ECO_SRC)/signoff/eco_bench.toml
+	python3 $(ECO_ROOT)/scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix build/eco/src \
+	  --output $(ECO_BUILD)/design.json
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched chip
@@ -85,3 +88,43 @@ eco-bench-bad: eco-rtl
 	  echo "eco-bench-bad: the patched bench passed on the released register file"; exit 1; \
 	fi; \
 	grep -H "BENCH FAIL" $(ECO_BAD_OUT)/bench/run.*.log
+
+# ----------------------------------------------------------------------------
+# Metal-only layout
+# ----------------------------------------------------------------------------
+# The gate change is made on the chip's spare cells in the released routed
+# database, the stage before fill and GDS, which stays as it is. The flow's
+# fill, final report and GDS stages then run on the patched database in a
+# work folder of its own, and the chip's seal ring and density fill follow.
+ECO_LAYOUT  := $(ECO_BUILD)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/$(PLATFORM)/herschelite/base
+eco_flow     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(ECO_ROOT)/flow/herschelite/config.mk WORK_HOME=$(ECO_LAYOUT)
+
+eco-layout:
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(CHIP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(eco_flow) run RUN_SCRIPT=$(ECO_ROOT)/eco/irq_active_low.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_START=$(CHIP_RESULTS)/5_route.odb ECO_ODB=$(ECO_RESULTS)/5_route.odb \
+	  ECO_DEF=$(ECO_LAYOUT)/routed.def ECO_REPORT=$(ECO_LAYOUT)/eco.txt
+	$(eco_flow) do-finish
+	$(eco_flow) run RUN_SCRIPT=$(ECO_ROOT)/flow/tx_model/write_def.tcl RUN_LOG_NAME_STEM=6_def \
+	  LAYOUT_STAGE=6_final DEF_FILE=$(ECO_LAYOUT)/final.def
+	cat $(ECO_LAYOUT)/eco.txt
+
+# The chip's seal ring rule and fill script, on the patched layout
+eco-gds: $(CHIP_BUILD)/gds/seal_ring.gds
+	$(eco_flow) do-gds
+	$(CHIP_PYTHON) $(CHIP_ROOT)/scripts/chip_fill.py --input $(ECO_RESULTS)/6_final.gds \
+	  --seal $(CHIP_BUILD)/gds/seal_ring.gds --top herschelite --output $(ECO_LAYOUT)/final.gds \
+	  --row-origin $(word 2,$(CHIP_CORE)) --row-pitch $(CHIP_ROW)
+
+# Sign-off of the patched layout, checks chosen by ECO_CHECKS
+ECO_CHECKS     ?= frozen,equiv,rtl,structure,routing,timing,electrical,clocks,goals
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
+
+eco-signoff:
+	mkdir -p $(dir $(SIGNOFF_LOCK))
+	cd $(ECO_ROOT) && flock $(SIGNOFF_LOCK) signoff run signoff/herschelite_eco.toml --only $(ECO_CHECKS) \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
