@@ -120,8 +120,9 @@ eco-gds: $(CHIP_BUILD)/gds/seal_ring.gds
 	  --seal $(CHIP_BUILD)/gds/seal_ring.gds --top herschelite --output $(ECO_LAYOUT)/final.gds \
 	  --row-origin $(word 2,$(CHIP_CORE)) --row-pitch $(CHIP_ROW)
 
-# Sign-off of the patched layout, checks chosen by ECO_CHECKS
-ECO_CHECKS     ?= frozen,equiv,rtl,structure,routing,timing,electrical,clocks,goals
+# Sign-off of the patched layout, checks chosen by ECO_CHECKS. The goals
+# of the chip's limits need the bench and placement checks in the same run.
+ECO_CHECKS      ?= frozen,equiv,rtl,structure,routing,timing,electrical,clocks,design,bench,placement,goals
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
 
 eco-signoff:
