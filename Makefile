@@ -277,3 +277,6 @@ help:
 	@echo "  eco-netlist eco/irq_active_low.eco applied to the released netlist, into build/eco/netlist"
 	@echo "  eco-bench   the chip bench on the patched copy (ECO_BENCH_OUT, default build/eco/bench)"
 	@echo "  eco-bench-bad  the patched bench on the released register file, which must fail"
+	@echo "  eco-layout  revision 0x11 on the routed chip's spare cells, into build/eco/layout"
+	@echo "  eco-gds     GDS, seal ring and fill of the patched layout"
+	@echo "  eco-signoff the sign-off command on the patched layout (ECO_CHECKS, ECO_SIGNOFF_OUT)"

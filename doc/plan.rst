@@ -906,7 +906,9 @@ Activ and GatPoly fill stays as drawn. The change cuts the wires of the
 spare's tie connections and connects its pins to the changed nets, and
 only those nets are routed again. In the routed database the changed pins
 are moved off their tie nets, the wires of every touched net are removed,
-and those nets are routed incrementally. A tie cell whose loads have all
+and those nets are routed incrementally. Every other wire is held while
+they are routed, because the router otherwise moves routed neighbours to
+make way. A tie cell whose loads have all
 left stays in place, unconnected. The metal fill is then drawn again, and
 the sign-off command's frozen check, with the base layers kept, confirms
 that no cell moved.
