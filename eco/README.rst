@@ -1,5 +1,5 @@
 .. ============================================================================
-.. README.rst : revision 0x11 patch and gate change
+.. README.rst : revision 0x11 patch, gate change and spare-cell layout
 .. ============================================================================
 
 ==============================
@@ -13,8 +13,10 @@ Revision 0x11 adds CONTROL bit 4, IRQ_ACTIVE_LOW, which inverts ``irq``, and
 reads 0x11 in VERSION. It is made as a metal-only change of the released
 chip, so the released RTL, scripts and layout stay as they are and ``make``
 still builds them. The RTL and bench changes stand in a patch that make
-applies to a copy of the sources. The interface gives the function
-(Herschelite-MHPP interface, sections 4.1 and 4.2).
+applies to a copy of the sources, and the layout change is a script that
+wires the chip's spare cells in the released routed database. The
+interface gives the function (Herschelite-MHPP interface, sections 4.1 and
+4.2).
 
 The files of this folder are listed below.
 
@@ -32,6 +34,8 @@ The files of this folder are listed below.
    * - ``bench.toml``
      - Sign-off configuration of the patched copy's bench, with the chip's
        limits file included unchanged
+   * - ``irq_active_low.tcl``
+     - The gate change on the spare cells of the routed chip (section 6)
 
 The register file gains one register and three small changes. The bit is
 loaded by every CONTROL write, ``irq``'s next state becomes
@@ -60,7 +64,10 @@ The targets of ``makefiles/eco.mk`` are listed below. Each writes under
        ``build/eco/src`` afresh and applies the patch there. A rejected hunk
        stops it. The design check of the sign-off command reads the
        specification, flow settings and constraints that ``design.json``
-       names, so those folders are copied too
+       names, so those folders are copied too. The sign-off command reads
+       a design description's paths from the project root, so
+       ``scripts/eco_design.py`` writes ``build/eco/design.json``, the
+       copy's description with every path into ``build/eco/src``
    * - ``eco-synth``
      - Synthesizes the patched chip into ``build/eco/synth`` with the
        released settings, constraints and partition views, through
@@ -81,6 +88,19 @@ The targets of ``makefiles/eco.mk`` are listed below. Each writes under
    * - ``eco-bench-bad``
      - The patched bench on the released ``register_file.sv``, which must
        fail. It prints every failing bench line
+   * - ``eco-layout``
+     - Runs ``irq_active_low.tcl`` on the chip's routed database
+       (``build/herschelite``, stage ``5_route``) into
+       ``build/eco/layout``, then the flow's fill and final report stages
+       there, and writes ``build/eco/layout/final.def``
+   * - ``eco-gds``
+     - The flow's GDS merge of the patched layout, then the chip's seal
+       ring and density fill (``scripts/chip_fill.py``) into
+       ``build/eco/layout/final.gds``
+   * - ``eco-signoff``
+     - The sign-off command on ``signoff/herschelite_eco.toml`` under the
+       chip lock, with the checks of ``ECO_CHECKS`` into
+       ``ECO_SIGNOFF_OUT`` (``build/eco/signoff`` by default)
 
 3. Bench
 ========
@@ -206,9 +226,11 @@ RTL.
 4. Synthesis
 ============
 
-The partition's views (``build/tx_model/views``) are missing in this build,
-so ``eco-synth`` and ``eco-synth-release`` left ``tx_model`` a black box
-without timing. The released netlist was synthesized with the views. The
+The released netlist was synthesized with the partition's views
+(``build/tx_model/views``). The first runs of ``eco-synth`` and
+``eco-synth-release`` had no views and left ``tx_model`` a black box without
+timing. ``eco-synth`` was run again with the views for the layout's sign-off,
+and its netlist is the one that ``signoff/herschelite_eco.toml`` reads. The
 cell counts by ``units.txt`` are given below.
 
 .. list-table::
@@ -229,10 +251,15 @@ cell counts by ``units.txt`` are given below.
      - 5,592
      - 565
      - 147
-   * - Patched
+   * - Patched, without the views
      - 25,041
      - 5,593
      - 576
+     - 148
+   * - Patched, with the views
+     - 25,032
+     - 5,593
+     - 583
      - 148
 
 Against the released RTL under the same settings, ``eco-cells`` finds one
@@ -289,7 +316,71 @@ and the released ``spi_port`` netlist failed the same checks as the released
 RTL. That harness is not kept, and the list is not proved equivalent to the
 patched RTL nor timed.
 
-6. Scan
+6. Layout change
+================
+
+``irq_active_low.tcl`` makes the gate change on the spare cells of the
+routed chip (plan, section 12). It finds every object by query. The
+register block's path comes from the register ``u_registers.irq``, each
+gate of the gate list is found by its name in that path and checked for
+its master, and each net is taken from a pin that the gate list names,
+because repair renamed some nets. A spare is free while its outputs are
+open and its inputs are on tie nets, and each is the free one of its
+master nearest the pins that it joins. The flip-flop is the free one
+nearest the centre of the register block's cells.
+
+The spares hold no a21o or a22oi, so two cells of the gate list are built
+from simpler gates, as the table below gives. The a22oi's first term,
+``~(_0170_ & frames_done[0])``, is the output of the released nand2
+``_0585_`` that the a22oi replaces. ``_0170_`` already drives eight
+inputs, the kit's fanout limit, so ``_0585_`` stays in use and only the
+second term takes a spare NAND2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate list cell
+     - Spare cells
+     - Function
+   * - ``u_registers.irq_active_low``
+     - ``sg13g2_dfrbp_1``
+     - The bit, output net ``u_registers.irq_active_low``
+   * - ``eco_irq_active_low_mux``
+     - ``sg13g2_mux2_1``
+     - As in the gate list
+   * - ``eco_irq_polarity``
+     - ``sg13g2_xor2_1``
+     - As in the gate list
+   * - ``eco_read_control``
+     - ``sg13g2_and2_1`` into ``sg13g2_or2_1``
+     - ``(_0185_ & bit) | _0251_``
+   * - ``eco_read_version``
+     - ``sg13g2_nand2_1`` into ``sg13g2_and2_1``
+     - ``_0171_ & ~(_0187_ & _0152_)``
+
+The new flip-flop is clocked from the nearest leaf of the tree that clocks
+``u_registers.irq``, with the same inversion from the root and fewer than
+eight loads. Its reset is the nearest reset net of a register-block
+flip-flop that comes from the same root as that of ``u_registers.irq`` and
+has fewer than eight loads. The spare pins leave their tie nets, and a tie
+cell whose loads have all left is disconnected and stays in place.
+
+In an incremental global-routing session, the script moves the pins and
+destroys the wires of every net that gains or loses a pin. Those nets are
+held to Metal2 and Metal3, the two lowest routing layers, which run in
+both directions and reach every pin. The router moves routed neighbours to
+make way for new wires, so every other wire is held as FIXED while the
+changed nets are routed and is set back to ROUTED after. A held wire whose
+size changed stops the script. No cell is added, removed or moved, and the
+hold state of each spare is kept.
+
+The script writes the patched routed database as the stage ``5_route`` of
+``build/eco/layout``, where the flow's fill, final report and GDS stages
+follow, and a list of the spare cells, the clock leaf, the reset net and
+the rerouted nets into ``build/eco/layout/eco.txt``. Run 31 gives the
+figures of the change.
+
+7. Scan
 =======
 
 A metal-only change can use only cells that are already placed, and the
@@ -302,15 +393,24 @@ CONTROL bit 4. Pattern generation must take the flip-flop as
 an unknown. The bit and its paths can be tested only functionally, by
 writing and reading CONTROL bit 4 over SPI and observing ``irq``.
 
-7. Open
+8. Open
 =======
 
-- Only the design and bench checks of the sign-off command were run on the
-  patched copy. Coverage, mutants and the gate simulation were not run.
-- The gate change rests on the simulation of section 5, not on an
-  equivalence proof, and its added cells were not timed.
-- No step of ``flow/`` places spare cells, so the spare flip-flop and gates
-  that the change needs must be found in the routed layout.
+- The layout of the change is not signed off. Run 31 ran the design,
+  bench, logic, frozen, placement, routing, antenna, crossings, timing and
+  goals checks, which passed, and the gate simulation, which failed on the
+  final netlist from seed 2 in every run, at the first clock edge, in the
+  SRAM wrapper's assertion of ``tx_model``. The same runs passed from the
+  other three starts, and the released chip passed from all four. drc,
+  lvs, power, ir and the other checks were not run on the patched layout.
+- Coverage and mutants were not run on the patched copy.
+- The gate list itself rests on the simulation of section 5, not on a
+  proof. The patched layout is proved equal to the patched synthesis and to
+  the patched RTL by the sign-off command (run 31).
+- The spares, the clock leaf and the reset net are chosen from the layout
+  at hand. A rebuilt chip can give other choices, and the bound on the
+  rerouted nets in ``signoff/herschelite_eco.toml`` must then follow the
+  script's report.
 - The project's scan chain check fails on a flip-flop without scan, so it
   needs the new flip-flop as an exception before it can judge the changed
   layout.

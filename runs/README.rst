@@ -176,3 +176,13 @@ decided something.
      - 0 (router)
      - 0.612
      - ``30_chip_spare_cells.rst``
+   * - 31
+     - herschelite
+     - revision 0x11 on spare cells, metal-only, sign-off without drc, lvs, power and mutants, gatesim failing from one start
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (slow), +0.033 (fast), sign-off, every mode
+     - not reported
+     - 0 (router)
+     - 0.612
+     - ``31_eco_irq_active_low.rst``

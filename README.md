@@ -162,7 +162,12 @@ Revision 0x11 (CONTROL bit 4 inverts `irq`, VERSION reads 0x11) is a
 metal-only change of the released chip. Its RTL and bench changes stand as
 a patch in `eco/`, which `make eco-rtl` applies to a copy in
 `build/eco/src`, and `eco/README.rst` gives its targets, checks and gate
-change.
+change. `make eco-layout eco-gds` wires seven spare cells of the routed
+chip and reroutes 23 nets on Metal2 and Metal3, with no cell added,
+removed or moved. Its partial sign-off (run 31) passed the frozen,
+equivalence, routing and timing checks, and its gate simulation failed on
+the final netlist from one of four starts, in an assertion of the
+partition's SRAM wrapper at the first clock edge.
 
 ## Tools
 
