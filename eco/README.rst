@@ -400,9 +400,11 @@ writing and reading CONTROL bit 4 over SPI and observing ``irq``.
   bench, logic, frozen, placement, routing, antenna, crossings, timing and
   goals checks, which passed, and the gate simulation, which failed on the
   final netlist from seed 2 in every run, at the first clock edge, in the
-  SRAM wrapper's assertion of ``tx_model``. The same runs passed from the
-  other three starts, and the released chip passed from all four. drc,
-  lvs, power, ir and the other checks were not run on the patched layout.
+  SRAM wrapper's assertion of ``tx_model``. That start holds the
+  partition's BIST enable and both BIST port enables at 1 before its reset
+  acts. The same runs passed from the other three starts, and the released
+  chip passed from all four. drc, lvs, power, ir and the other checks were
+  not run on the patched layout.
 - Coverage and mutants were not run on the patched copy.
 - The gate list itself rests on the simulation of section 5, not on a
   proof. The patched layout is proved equal to the patched synthesis and to

@@ -433,13 +433,27 @@ The assertion stands in the SRAM wrapper of ``tx_model``, which has no
 reset and judges its ports at every edge. A ``gatesim`` run of the
 released chip (``signoff/herschelite.toml``) passed 22 of 22 items from
 the same starts. The spi run of the final netlist, repeated from seeds 4
-to 60, passed from every one on both layouts. The cause is most likely a
-start-up state of the partition's read and write enables, drawn anew from
-each seed, that the assertion judges before the reset has acted. The one
-flip-flop and its nets that the change adds to the netlist move the
-simulator's draw, so the same seed gives another start. This rests on the
-runs above and was not traced. The partition's RTL is released and stays
-as it is, so the miss is listed and not mended.
+to 60, passed from every one on both layouts.
+
+The cause was traced on a copy of the simulation whose wrapper printed its
+inputs at 5.5 ns. From seed 2 the memory BIST of ``tx_model`` starts with
+its enable and both port enables at 1, and its two ports share one
+address by construction, so the first edge shows a definite conflict.
+The partition's reset is low from the start, and its flip-flops, with an
+asynchronous reset that never sees a falling edge, keep their start
+values until that first edge, where the assertion has already sampled
+them. Seeds 1, 3 and 4 start with at least one of the three at 0.
+
+.. code-block:: text
+
+   [6000] herschelite_tb.dut.u_u_tx_model.u_il0 bist_en=1 bist_a_men=1 bist_b_men=1 a_men=0 b_men=0 a_addr=0c4 b_addr=1a1 history=11
+
+The flip-flop and nets that the change adds to the netlist move the
+simulator's draw, so seed 2 gives the ECO netlist another start than the
+released one. The fault lies in the wrapper's assertion, which judges an
+edge before the reset has acted, not in the change. The partition's RTL
+is released and stays as it is, so the miss is listed and not mended.
+The printing copy was made outside the project and is not kept.
 
 These were not run on the patched layout, and the layout is not signed
 off:

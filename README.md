@@ -120,6 +120,11 @@ run's own report lines.
 - The exciters must clear their interleaver and trellis state at the same
   field as `tx_model` after its reset, which the chip cannot enforce
   (design review, case 14, and the integration notes, section 4).
+- The port-conflict assertion in the SRAM wrapper of `tx_model` judges the
+  first clock edge, before the partition's asynchronous reset has acted on
+  flip-flops whose reset was low from the start. A gate simulation can
+  therefore fail from a random start that sets the BIST enables, as the
+  revision 0x11 netlist does from seed 2 (run 31).
 - The density fill is drawn on the GDS alone, so the extracted parasitics of
   both levels leave out its coupling.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
