@@ -196,3 +196,13 @@ decided something.
      - 0
      - 0.612 chip, 0.138 ``tx_model``
      - ``32_release_1_0.rst``
+   * - 33
+     - herschelite
+     - revision 0x11 on spare cells, metal-only, sign-off without drc, lvs, power and mutants, gatesim failing from one start
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (slow), +0.033 (fast), sign-off, every mode
+     - not reported
+     - 0 (router)
+     - 0.612
+     - ``33_eco_irq_active_low.rst``

@@ -136,6 +136,11 @@ The run records in `runs/` give each run's own report lines.
   I/O cells, so the bond pads stay as placed (run 29).
 - The kit's extra DRC rules are not run on the chip, which a release of
   over 10,000 cells leaves out.
+- The port-conflict assertion in the SRAM wrapper of `tx_model` judges the
+  first clock edge, before the partition's asynchronous reset has acted on
+  flip-flops whose reset was low from the start. A gate simulation can
+  therefore fail from a random start that sets the BIST enables, as the
+  revision 0x11 netlist does from seed 2 (run 33).
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
@@ -143,8 +148,12 @@ The run records in `runs/` give each run's own report lines.
   at the fast corner, 0.09 ns, and `ts_out_data[5]` carries 14 hold delay
   cells on its scan-out path, which take about 7 ns of its functional setup
   margin; both meet their budgets.
-- No metal-only change has yet been made on release 1.0, so the spare
-  cells' procedure (plan, section 12.4) is untried on the released layout.
+- Release 1.1 (revision 0x11) is open. Its metal-only change was made on a
+  build of release 1.0's layout scripts before the fill moved into the DEF
+  (run 33), not on release 1.0's own database. Its fill step and sign-off
+  configuration were brought to the filled DEFs since and have not been run,
+  and `make signoff` does not yet build it. No whole sign-off, release bars,
+  hand-off views, board-timing sheet or clock report of the change exist.
 
 ## Build and test
 
@@ -170,6 +179,18 @@ ends with a count of passed and failed steps. `make release` then applies
 the sign-off command's release bars to each level, and `make
 pad-rule-probe` runs the kit's pad rules on its pad pairs alone (run 29).
 `build/` holds every generated file and may be a link to a larger disk.
+
+Revision 0x11 (CONTROL bit 4 inverts `irq`, VERSION reads 0x11) is to be
+a metal-only change of release 1.0, and is not yet released. Its RTL and
+bench changes stand as a patch in `eco/`, which `make eco-rtl` applies to a
+copy in `build/eco/src`, and `eco/README.rst` gives its targets, checks and
+gate change. `make eco-layout eco-gds` wires seven spare cells of the routed
+chip and reroutes 23 nets on Metal2 and Metal3, with no cell added,
+removed or moved. Its partial sign-off (run 33) ran on a build of the
+release's layout scripts from before the fill moved into the DEF, and
+passed the frozen, equivalence, routing and timing checks. Its gate
+simulation failed on the final netlist from one of four starts, in an
+assertion of the partition's SRAM wrapper at the first clock edge.
 
 ## Tools
 
@@ -198,4 +219,5 @@ The project needs the installed tools below.
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review, pad list, board timing, clock report, integration notes |
 | `runs/` | Table of layout runs and their records |
+| `eco/` | Patch and gate change of revision 0x11, with their notes |
 | `tools/` | Everything that names the team's own tools |
