@@ -206,3 +206,13 @@ decided something.
      - 0 (router)
      - 0.612
      - ``33_eco_irq_active_low.rst``
+   * - 34
+     - herschelite
+     - revision 0x11 on release 1.0's own database, filled DEFs; frozen, equivalence, bench, routing and timing passed
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (slow), +0.033 (fast), sign-off, every mode
+     - not reported
+     - 0 (router)
+     - 0.612
+     - ``34_eco_on_release_1_0.rst``

@@ -148,12 +148,14 @@ The run records in `runs/` give each run's own report lines.
   at the fast corner, 0.09 ns, and `ts_out_data[5]` carries 14 hold delay
   cells on its scan-out path, which take about 7 ns of its functional setup
   margin; both meet their budgets.
-- Release 1.1 (revision 0x11) is open. Its metal-only change was made on a
-  build of release 1.0's layout scripts before the fill moved into the DEF
-  (run 33), not on release 1.0's own database. Its fill step and sign-off
-  configuration were brought to the filled DEFs since and have not been run,
-  and `make signoff` does not yet build it. No whole sign-off, release bars,
-  hand-off views, board-timing sheet or clock report of the change exist.
+- Release 1.1 (revision 0x11) is open. Its metal-only change runs on
+  release 1.0's own routed database (run 34): seven spare cells, 23 nets
+  rerouted on Metal2 and Metal3, no cell added, removed or moved, and the
+  frozen, equivalence, bench, routing and timing checks of its sign-off
+  configuration pass. Its drc, lvs, power, IR, gate simulation (which failed
+  from one start in run 33), mutants and the project's own checks on its
+  layout have not run, `make signoff` does not yet build it, and it has no
+  release run, hand-off views, board-timing sheet or clock report.
 
 ## Build and test
 
@@ -186,11 +188,11 @@ bench changes stand as a patch in `eco/`, which `make eco-rtl` applies to a
 copy in `build/eco/src`, and `eco/README.rst` gives its targets, checks and
 gate change. `make eco-layout eco-gds` wires seven spare cells of the routed
 chip and reroutes 23 nets on Metal2 and Metal3, with no cell added,
-removed or moved. Its partial sign-off (run 33) ran on a build of the
-release's layout scripts from before the fill moved into the DEF, and
-passed the frozen, equivalence, routing and timing checks. Its gate
-simulation failed on the final netlist from one of four starts, in an
-assertion of the partition's SRAM wrapper at the first clock edge.
+removed or moved. On release 1.0's own database its partial sign-off
+passed the frozen, equivalence, bench, routing and timing checks (run 34).
+Its gate simulation failed on the final netlist from one of four starts in
+run 33, in an assertion of the partition's SRAM wrapper at the first clock
+edge.
 
 ## Tools
 
