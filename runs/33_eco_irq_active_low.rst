@@ -474,3 +474,10 @@ off:
   current density and the equivalence targets.
 - The generated documents and the hand-off views, which still describe
   the released layout.
+
+A later deck run of the same build (``--only lock,size,macros,grid,levels,drc,lvs``)
+passed drc, with no marker counted, and grid and macros. Its lvs stopped
+with an error and its levels check failed, both because that build folder
+held no sign-off run of the partition on the partition's GDS that the
+change's configuration names, so nothing showed that macro clean. The
+change's lvs is therefore not judged.
