@@ -93,7 +93,7 @@ index f3cb5e5..a32ed04 100644
        ADDR_PARITY:      read_value = {6'd0, cfg_parity};
        ADDR_RATES:       read_value = {6'd0, cfg_rates};
 diff --git a/tb/README.rst b/tb/README.rst
-index dd1cb15..75c09ac 100644
+index 5b4d35f..0a69f0e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -18,10 +18,10 @@ rising edge of ``ts_out_clk``. ``scan_en`` is held low, and so is
@@ -130,11 +130,46 @@ index dd1cb15..75c09ac 100644
  ============== ============= =================================================
  
  A disturbed run (soft_resets, reset_chip and bist) plays the small case,
+@@ -143,6 +155,15 @@ The phase, clock and packet-length checks are suspended only while the
+ output path itself is held in reset (``rst_n``, CONTROL bit 0 and BIST). A
+ packet cut by such a reset is reported as a note.
+ 
++The assertions of the design, such as the memory wrappers' port checks,
++start after the fourth ``clk`` edge with ``rst_n`` low. A flip-flop whose
++asynchronous reset is low from time zero sees no falling edge, so in a
++gate-level simulation it keeps its random start value up to the first
++``clk`` edge, while the chip's flip-flops are reset from power-up. From one
++random start the partition's memory BIST began with both port enables set
++on one address, and the first edge failed the two-port wrapper's check
++before the reset had acted.
++
+ 4. Running
+ ==========
+ 
 diff --git a/tb/herschelite_tb.sv b/tb/herschelite_tb.sv
-index a4e7b16..44abff8 100644
+index a4e7b16..c29b17c 100644
 --- a/tb/herschelite_tb.sv
 +++ b/tb/herschelite_tb.sv
-@@ -171,13 +171,16 @@ module herschelite_tb;
+@@ -91,6 +91,18 @@ module herschelite_tb;
+     end
+   end
+ 
++  // The memory wrappers' port checks have no reset and judge every clk edge.
++  // A flip-flop whose reset is low from the start keeps its start value in
++  // simulation up to the first clk edge, which a chip held in reset from
++  // power-up never shows, so the checks start once rst_n has been low for
++  // four clk edges.
++  initial begin
++    $assertoff;
++    wait (rst_n === 1'b0);
++    repeat (4) @(posedge clk);
++    $asserton;
++  end
++
+   herschelite dut (
+     .clk           (clk),
+     .rst_n         (rst_n),
+@@ -171,13 +183,16 @@ module herschelite_tb;
    localparam logic [6:0] BUILD_2      = 7'h11;
    localparam logic [6:0] TX_FIXES     = 7'h12;
  
@@ -158,7 +193,7 @@ index a4e7b16..44abff8 100644
  
    // ==========================================================================
    // Case files
-@@ -910,7 +913,7 @@ module herschelite_tb;
+@@ -910,7 +925,7 @@ module herschelite_tb;
      reset_address = '{ID, VERSION, CONTROL, COLUMNS, PARITY, RATES, SLOT_MAP_LO, SLOT_MAP_HI, STATUS,
                        EVENTS, IRQ_MASK, ENC_CYCLES_0, ENC_CYCLES_1, FRAMES_DONE, GROUPS_SENT, BUILD_0,
                        BUILD_1, BUILD_2, TX_FIXES};
@@ -167,7 +202,7 @@ index a4e7b16..44abff8 100644
                        8'h00, 8'hC3, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
                        8'h00, 8'h00, 8'h00};
      reset_mask    = '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'h03, 8'h03, 8'hFF, 8'hFF, 8'hFF,
-@@ -970,7 +973,7 @@ module herschelite_tb;
+@@ -970,7 +985,7 @@ module herschelite_tb;
        end
      end
      reg_expect(ID, 8'h48, 8'hFF, "ID after a write");
@@ -176,7 +211,7 @@ index a4e7b16..44abff8 100644
      for (int address = 8'h0B; address < 8'h80; address++) begin
        reg_expect(7'(address), 8'h00, 8'hFF, "read-only or unused address after a write");
      end
-@@ -1175,6 +1178,207 @@ module herschelite_tb;
+@@ -1175,6 +1190,207 @@ module herschelite_tb;
                     value[9]));
    endtask
  
@@ -384,7 +419,7 @@ index a4e7b16..44abff8 100644
    // ==========================================================================
    // Test mode
    // ==========================================================================
-@@ -1270,9 +1474,9 @@ module herschelite_tb;
+@@ -1270,9 +1486,9 @@ module herschelite_tb;
        fail("status pin high in test mode after rst_n");
      end
      direct_transfer({1'b0, VERSION, 8'h00, 8'h00}, 1'b1, captured);
@@ -397,7 +432,7 @@ index a4e7b16..44abff8 100644
      end
  
      // Functional mode again
-@@ -1326,6 +1530,7 @@ module herschelite_tb;
+@@ -1326,6 +1542,7 @@ module herschelite_tb;
        "drop":                              run_drop();
        "spi":                               run_spi();
        "test_mode":                         run_test_mode();
