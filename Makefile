@@ -178,13 +178,15 @@ check:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, the partition with its views first, then the sign-off
-# command whole on each level, the project's own checks on the signed-off
-# layouts, the pad list, board-timing sheet and clock report generated from
-# them, and the hand-off views. Every step runs, whatever failed before
-# it, and the run ends non-zero if any step failed. The sign-off command
-# waits for a lock, so that one whole run at a time is in progress on the
-# machine.
+# Release 1.0 first: every level to GDS, the partition with its views
+# first, the sign-off command whole on each level, the project's own checks
+# on the signed-off layouts, the pad list and release 1.0's hand-off. Then
+# revision 0x11 (release 1.1): the patched RTL's synthesis, the metal-only
+# change on release 1.0's routed chip, the sign-off command whole on it, the
+# own checks on its layout, the board-timing sheet and clock report written
+# from it, and its hand-off. Every step runs, whatever failed before it,
+# and the run ends non-zero if any step failed. The sign-off command waits
+# for a lock, so that one whole run at a time is in progress on the machine.
 SIGNOFF_LOCK   ?= /var/cache/herschelite/signoff.lock
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
@@ -196,13 +198,19 @@ SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-h
                      power-typ-tx_model power-typ-herschelite check-reset check-clock check-flat check-current \
                      check-scan-tx_model check-scan-herschelite \
                      check-floorplan-tx_model check-floorplan-herschelite \
-                     doc-pads doc-board-timing doc-clock handoff
-SIGNOFF_RUNS       = signoff-tx_model signoff-herschelite power-typ-tx_model power-typ-herschelite
+                     doc-pads handoff-1.0 \
+                     build-eco signoff-herschelite_eco power-typ-herschelite_eco \
+                     check-reset-eco check-clock-eco check-flat-eco check-current-eco \
+                     check-scan-eco check-floorplan-eco eco-bench-bad eco-bench-bad-netlist \
+                     doc-board-timing-eco doc-clock-eco handoff
+SIGNOFF_CONFIGS    = $(LEVELS) herschelite_eco
+SIGNOFF_RUNS       = $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix power-typ-,$(SIGNOFF_CONFIGS))
 SIGNOFF_MAKE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 
 # Make goals of a step, where they are not the step's own name
 signoff_goals.build-tx_model         = place-tx_model final-tx_model fill-tx_model views-tx_model
 signoff_goals.build-herschelite      = place-herschelite final-herschelite fill-herschelite
+signoff_goals.build-eco              = eco-synth eco-layout eco-gds
 signoff_goals.check-scan-tx_model    = check-scan-tx_model SCAN_STAGE=signoff
 signoff_goals.check-scan-herschelite = check-scan-herschelite SCAN_STAGE=signoff
 
@@ -223,11 +231,11 @@ $(addprefix signoff-step-,$(SIGNOFF_MAKE_STEPS)): signoff-step-%:
 # runs/signoff.csv. The specification's power and IR targets stand at the
 # slow corner, where the whole run judges them, and a second run of those
 # checks gives the typical power.
-$(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%:
+$(addprefix signoff-step-signoff-,$(SIGNOFF_CONFIGS)): signoff-step-signoff-%:
 	@$(call signoff_step,signoff-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
 	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 
-$(addprefix signoff-step-power-typ-,$(LEVELS)): signoff-step-power-typ-%:
+$(addprefix signoff-step-power-typ-,$(SIGNOFF_CONFIGS)): signoff-step-power-typ-%:
 	@$(call signoff_step,power-typ-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
 	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TYPICAL_CHECKS) \
 	    -D power_corner=typ_1p20V_25C --out $(BUILD)/signoff/$*.power_typ)
@@ -251,12 +259,16 @@ signoff:
 	  printf 'signoff: %d passed, %d failed\n' $$passed $$failed; \
 	  [ $$failed -eq 0 ]; }
 
-# Release: the release bars on each level, after a make signoff, in
+# Release: the release bars on each configuration of the current release
+# (1.1, the partition and revision 0x11's chip), after a make signoff, in
 # folders of their own so that the sign-off runs' reports stay in place.
+# RELEASE_CONFIGS="tx_model herschelite" gives release 1.0's.
+RELEASE_CONFIGS ?= tx_model herschelite_eco
+
 .PHONY: release
 release:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(RELEASE_CONFIGS); do \
 	  flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release \
 	    --out $(BUILD)/release/$$level || status=1; \
 	done; exit $$status

@@ -44,7 +44,7 @@ CHECK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # ----------------------------------------------------------------------------
 # Chip inputs, from the sign-off runs of both levels
 # ----------------------------------------------------------------------------
-CHIP_TOP     = $(SIGNOFF_OUT)/herschelite
+CHIP_TOP    ?= $(SIGNOFF_OUT)/herschelite
 CHIP_BLOCK   = $(SIGNOFF_OUT)/tx_model
 CHIP_SLOW    = slow_1p08V_125C
 CHIP_FAST    = fast_1p32V_m40C
@@ -144,9 +144,11 @@ check-clock-bad: check-cases
 # ----------------------------------------------------------------------------
 # Parasitics of the filled layouts
 # ----------------------------------------------------------------------------
+CHIP_FILLED_DEF ?= build/herschelite/filled.def
+
 check-parasitics:
 	@$(call fill_parasitics,$(CHECK_LEFS),build/tx_model/filled.def,$(FILL_SPEF)/tx_model)
-	@$(call fill_parasitics,$(CHECK_LEFS) $(PARTITION_LEF),build/herschelite/filled.def,$(FILL_SPEF)/herschelite)
+	@$(call fill_parasitics,$(CHECK_LEFS) $(PARTITION_LEF),$(CHIP_FILLED_DEF),$(FILL_SPEF)/herschelite)
 
 # The routed DEF without its fill must be refused, and so must a missing one.
 check-parasitics-bad:

@@ -132,3 +132,57 @@ eco-signoff:
 	mkdir -p $(dir $(SIGNOFF_LOCK))
 	cd $(ECO_ROOT) && flock $(SIGNOFF_LOCK) signoff run signoff/herschelite_eco.toml --only $(ECO_CHECKS) \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# Own checks of the patched layout
+# ----------------------------------------------------------------------------
+# The chip's checks read the change's whole sign-off run and its filled
+# DEF in place of release 1.0's, with their work folders under build/eco.
+# The partition is release 1.0's on both. The reset simulation is a
+# four-state run of the patched RTL, as it is of the released RTL.
+ECO_RUN          := $(ECO_ROOT)/build/signoff/herschelite_eco
+ECO_CHECK_VARS    = CHIP_TOP=$(ECO_RUN) CHECKS_BUILD=$(ECO_BUILD)/checks \
+                    CHIP_FILLED_DEF=build/eco/layout/filled.def
+ECO_CHECKS_OWN    = check-reset-eco check-clock-eco check-flat-eco check-current-eco
+
+.PHONY: checks-eco $(ECO_CHECKS_OWN) doc-board-timing-eco doc-clock-eco
+
+checks-eco: $(ECO_CHECKS_OWN)
+
+check-reset-eco:
+	cd $(ECO_ROOT) && RESET_DESIGN=build/eco/design.json RESET_INCDIR=build/eco/src/rtl \
+	  CHECKS_DIR=$(ECO_BUILD)/checks scripts/reset_sim.sh
+
+check-clock-eco check-flat-eco check-current-eco: check-%-eco:
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_VARS)
+
+# The board-timing sheet and the clock report describe the current release,
+# so they are written from the change's sign-off run.
+doc-board-timing-eco:
+	$(MAKE) --no-print-directory doc-board-timing BOARD_TIMING_RUN=$(ECO_RUN) \
+	  BOARD_TIMING_CONFIG=signoff/herschelite_eco.toml SHEETS_BUILD=$(ECO_BUILD)/sheets
+
+doc-clock-eco:
+	$(MAKE) --no-print-directory doc-clock CHIP_TOP=$(ECO_RUN) SHEETS_BUILD=$(ECO_BUILD)/sheets
+
+# The new bench run on release 1.0's synthesized and routed netlists, in
+# the gate simulation of the change's configuration, must fail. Its
+# failing checks are printed, each with the number of runs that show it.
+ECO_BAD_NETLIST_OUT ?= $(ECO_BUILD)/gatesim_bad
+
+.PHONY: eco-bench-bad-netlist
+eco-bench-bad-netlist: eco-rtl
+	python3 $(ECO_ROOT)/scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix build/eco/src \
+	  --runs +test=irq_polarity --output $(ECO_BUILD)/design_irq_polarity.json
+	mkdir -p $(dir $(SIGNOFF_LOCK))
+	@cd $(ECO_ROOT) && if flock $(SIGNOFF_LOCK) signoff run signoff/herschelite_eco.toml --only gatesim \
+	    -j $(SIGNOFF_JOBS) -D eco_design=build/eco/design_irq_polarity.json \
+	    -D eco_synth=build/synth/herschelite/herschelite.v -D eco_def=build/herschelite/filled.def \
+	    -D eco_gds=build/herschelite/final.gds --out $(ECO_BAD_NETLIST_OUT); then \
+	  echo "eco-bench-bad-netlist: the patched bench passed on release 1.0's netlists"; exit 1; \
+	fi; \
+	logs=$$(ls $(ECO_BAD_NETLIST_OUT)/gatesim/*/run.*.log 2>/dev/null); \
+	if [ -z "$$logs" ] || ! grep -q "BENCH FAIL" $$logs; then \
+	  echo "eco-bench-bad-netlist: the gate simulation failed without a failing bench check"; exit 1; \
+	fi; \
+	grep -h "BENCH FAIL" $$logs | sed 's/^BENCH FAIL [0-9.]* us //' | sort | uniq -c

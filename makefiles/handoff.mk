@@ -3,12 +3,19 @@
 # ============================================================================
 
 HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-HANDOFF_DIR      := $(HANDOFF_ROOT)/build/handoff
 HANDOFF_SIGNOFF  := $(HANDOFF_ROOT)/build/signoff
 HANDOFF_VIEWS    := $(HANDOFF_ROOT)/build/tx_model/views
-HANDOFF_CHIP_VIEWS := $(HANDOFF_ROOT)/build/herschelite/views
-HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
-HANDOFF_MISSING  := $(HANDOFF_DIR)/missing.txt
+
+# The current release is revision 0x11, the metal-only change on release
+# 1.0's layout. handoff-1.0 collects release 1.0 with the same rules.
+HANDOFF_RELEASE    ?= 1.1
+HANDOFF_DIR        ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_CHIP_RUN   ?= herschelite_eco
+HANDOFF_CHIP_VIEWS ?= $(HANDOFF_ROOT)/build/eco/views
+HANDOFF_GDS        ?= $(HANDOFF_ROOT)/build/eco/layout/final.gds
+HANDOFF_GDS_STEP   ?= make eco-gds
+HANDOFF_MANIFEST   := $(HANDOFF_DIR)/MANIFEST.txt
+HANDOFF_MISSING    := $(HANDOFF_DIR)/missing.txt
 
 HANDOFF_LEVELS  := tx_model herschelite
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -26,7 +33,6 @@ view_role.fast_1p32V_m40C = fast
 # The chip GDS and the partition's views are the files that the sign-off
 # configurations name. Netlists and parasitics are the sign-off command's
 # own, written from the routed DEF that it judged.
-HANDOFF_GDS    = $(HANDOFF_ROOT)/build/herschelite/final.gds
 HANDOFF_TX_GDS = $(HANDOFF_ROOT)/build/tx_model/final.gds
 HANDOFF_LEF    = $(HANDOFF_VIEWS)/tx_model.lef
 
@@ -35,7 +41,10 @@ HANDOFF_LEF    = $(HANDOFF_VIEWS)/tx_model.lef
 # run's database and parasitics.
 handoff_run = $(strip \
   $(if $(findstring /signoff/,$(1)),sign-off run $(firstword $(subst /, ,$(lastword $(subst /signoff/, ,$(1))))), \
-  $(if $(findstring $(HANDOFF_CHIP_VIEWS),$(1)),sign-off run herschelite,layout flow)))
+  $(if $(findstring $(HANDOFF_CHIP_VIEWS),$(1)),sign-off run $(HANDOFF_CHIP_RUN),layout flow)))
+
+# The sign-off run folder of a level
+handoff_run_dir = $(if $(filter herschelite,$(1)),$(HANDOFF_CHIP_RUN),$(1))
 
 # A copy: destination, source, contents, and the step that makes the source.
 # A missing source is listed, and every other file is still collected.
@@ -96,8 +105,8 @@ views-chip:
 	  case $$role in slow) libs="$(view_libs.slow)" ;; typ) libs="$(view_libs.typ)" ;; fast) libs="$(view_libs.fast)" ;; esac; \
 	  cd $(HANDOFF_ROOT) && VIEW_CORNER=$$role VIEW_DIR=$(HANDOFF_CHIP_VIEWS) \
 	    VIEW_LIBS="$$libs $(HANDOFF_VIEWS)/tx_model_$$role.lib" \
-	    VIEW_DB=$(HANDOFF_SIGNOFF)/herschelite/layout/final.odb \
-	    VIEW_SPEF=$(HANDOFF_SIGNOFF)/herschelite/parasitics/$$corner.spef \
+	    VIEW_DB=$(HANDOFF_SIGNOFF)/$(HANDOFF_CHIP_RUN)/layout/final.odb \
+	    VIEW_SPEF=$(HANDOFF_SIGNOFF)/$(HANDOFF_CHIP_RUN)/parasitics/$$corner.spef \
 	    openroad -no_splash -exit scripts/chip_views.tcl > $(HANDOFF_CHIP_VIEWS).$$role.log 2>&1 \
 	    || { echo "views-chip: $$corner failed, see $(HANDOFF_CHIP_VIEWS).$$role.log"; exit 1; }; \
 	done
@@ -111,30 +120,31 @@ views-chip:
 handoff: views-chip
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc)
-	@printf '%-38s %12s  %-44s %-14s %s\n' File Bytes Contents Commit "Run and source" > $(HANDOFF_MANIFEST)
-	@$(call handoff_copy,gds/herschelite.gds,$(HANDOFF_GDS),chip layout with seal ring and fill,make gds-herschelite)
+	@echo "Hand-off of release $(HANDOFF_RELEASE)" > $(HANDOFF_MANIFEST)
+	@printf '%-38s %12s  %-44s %-14s %s\n' File Bytes Contents Commit "Run and source" >> $(HANDOFF_MANIFEST)
+	@$(call handoff_copy,gds/herschelite.gds,$(HANDOFF_GDS),chip layout with seal ring and fill,$(HANDOFF_GDS_STEP))
 	@$(call handoff_copy,gds/tx_model.gds,$(HANDOFF_TX_GDS),partition layout,make final-tx_model)
 	@$(call handoff_copy,lef/tx_model.lef,$(HANDOFF_LEF),partition abstract,make views-tx_model)
-	@$(call handoff_copy,lef/herschelite.lef,$(HANDOFF_CHIP_VIEWS)/herschelite.lef,chip abstract,make views-herschelite)
+	@$(call handoff_copy,lef/herschelite.lef,$(HANDOFF_CHIP_VIEWS)/herschelite.lef,chip abstract,make views-chip)
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_copy,lib/tx_model_$(corner).lib,$(HANDOFF_VIEWS)/tx_model_$(view_role.$(corner)).lib,\
 	    partition timing view $(corner),make views-tx_model);)
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_copy,lib/herschelite_$(corner).lib,$(HANDOFF_CHIP_VIEWS)/herschelite_$(view_role.$(corner)).lib,\
-	    chip timing view $(corner),make views-herschelite);)
+	    chip timing view $(corner),make views-chip);)
 	@$(foreach level,$(HANDOFF_LEVELS),\
-	  $(call handoff_copy,netlist/$(level).v,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v,\
-	    $(level) netlist from the routed DEF,signoff run signoff/$(level).toml);)
+	  $(call handoff_copy,netlist/$(level).v,$(HANDOFF_SIGNOFF)/$(call handoff_run_dir,$(level))/layout/final.v,\
+	    $(level) netlist from the routed DEF,signoff run signoff/$(call handoff_run_dir,$(level)).toml);)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_copy,spef/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef,\
-	    $(level) parasitics $(corner),signoff run signoff/$(level).toml);))
+	  $(call handoff_copy,spef/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(call handoff_run_dir,$(level))/parasitics/$(corner).spef,\
+	    $(level) parasitics $(corner),signoff run signoff/$(call handoff_run_dir,$(level)).toml);))
 	@$(foreach level,$(HANDOFF_LEVELS),\
 	  $(foreach mode,$(HANDOFF_MODES) $(if $(wildcard $(HANDOFF_ROOT)/constraints/$(level)_capture.sdc),capture),\
 	    $(call handoff_sdc,$(level),$(mode));))
 	@if [ -s $(HANDOFF_MISSING) ]; then \
 	  echo "handoff: FAIL, $$(wc -l < $(HANDOFF_MISSING)) files missing, listed in $(HANDOFF_MISSING)"; exit 1; \
 	fi
-	@for level in $(HANDOFF_LEVELS); do \
+	@for level in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run_dir,$(level))); do \
 	  report=$(HANDOFF_SIGNOFF)/$$level/report.json; \
 	  verdict=$$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' $$report 2>/dev/null | head -1); \
 	  echo "sign-off run $$level: $${verdict:-no verdict}, $$report of $$(date -u -r $$report '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo 'no date')"; \
@@ -142,3 +152,10 @@ handoff: views-chip
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF_MANIFEST)
 	@echo "handoff: $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
+# Release 1.0, from its own layout and sign-off run
+.PHONY: handoff-1.0
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 HANDOFF_DIR=$(HANDOFF_ROOT)/build/handoff_1.0 \
+	  HANDOFF_CHIP_RUN=herschelite HANDOFF_CHIP_VIEWS=$(HANDOFF_ROOT)/build/herschelite/views \
+	  HANDOFF_GDS=$(HANDOFF_ROOT)/build/herschelite/final.gds HANDOFF_GDS_STEP="make gds-herschelite"

@@ -24,7 +24,9 @@ BOARD_TIMING_TOOL    ?= openroad
 BOARD_TIMING_OPTIONS ?=
 BOARD_TIMING_BAD      = $(SHEETS_BUILD)/bad/board_timing
 
-board_timing = $(PYTHON) $(CHECKS_ROOT)/scripts/board_timing.py --config signoff/herschelite.toml \
+BOARD_TIMING_CONFIG  ?= signoff/herschelite.toml
+
+board_timing = $(PYTHON) $(CHECKS_ROOT)/scripts/board_timing.py --config $(BOARD_TIMING_CONFIG) \
                  --tool $(BOARD_TIMING_TOOL) --jobs 4
 
 .PHONY: doc-board-timing board-timing-bad doc-clock doc-clock-bad

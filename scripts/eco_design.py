@@ -23,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser(description="Point a design description at a copy of the sources.")
     parser.add_argument("--design", required=True, help="design.json of the copy")
     parser.add_argument("--prefix", required=True, help="the copy's folder, from the project root")
+    parser.add_argument("--runs", nargs="+", help="keep only these bench runs, by their plusargs")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -37,6 +38,13 @@ def main():
         for key in keys:
             if design.get(section) and key in design[section]:
                 design[section][key] = prefixed(design[section][key], prefix)
+    if args.runs:
+        plusargs = design.get("bench", {}).get("plusargs", [])
+        unknown = [run for run in args.runs if run not in plusargs]
+        if unknown:
+            print(f"eco_design: no bench run {' '.join(unknown)}", file=sys.stderr)
+            return 1
+        design["bench"]["plusargs"] = [run for run in plusargs if run in args.runs]
     if design.get("lineage") and design["lineage"].get("documents"):
         design["lineage"]["documents"] = prefixed(design["lineage"]["documents"], prefix)
 

@@ -51,8 +51,14 @@ KIT_MODELS=(
   "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
 )
 
-if [ -f design.json ]; then
-  RTL_FILES=$(python3 - design.json <<'PY'
+# RESET_DESIGN names another design description, such as a patched copy's.
+DESIGN=${RESET_DESIGN:-design.json}
+if [ -n "${RESET_DESIGN:-}" ] && [ ! -f "$DESIGN" ]; then
+  cannot_run "no design description $DESIGN"
+fi
+
+if [ -f "$DESIGN" ]; then
+  RTL_FILES=$(python3 - "$DESIGN" <<'PY'
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"]:
@@ -60,7 +66,7 @@ for name in design["files"]:
         print(os.path.expandvars(name))
 PY
 ) || cannot_run "design.json has no readable file list"
-  SOURCE="design.json"
+  SOURCE="$DESIGN"
 else
   RTL_FILES=$( (ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '_pkg\.sv$') )
   SOURCE="rtl/*.sv (no design.json yet)"
@@ -86,7 +92,7 @@ fi
 FILE_LIST=$OUT/$RUN.f
 {
   echo "+define+FUNCTIONAL"
-  echo "+incdir+$ROOT/rtl"
+  echo "+incdir+$ROOT/${RESET_INCDIR:-rtl}"
   for file in $RTL_FILES; do
     case $file in
       /*) echo "$file" ;;

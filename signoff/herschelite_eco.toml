@@ -3,7 +3,7 @@
 # ============================================================================
 
 include  = ["signoff/herschelite.limits.toml", "signoff/herschelite_logic.toml"]
-design   = "build/eco/design.json"
+design   = "$eco_design"
 patience = 3
 
 # The pad ring's cells need their LEFs beside the kit's own
@@ -13,11 +13,12 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# The patched RTL's synthesis and the patched layout
+# The patched RTL's synthesis and the patched layout. make eco-bench-bad-netlist
+# points them at release 1.0's, to run the patched bench on its netlists.
 [files]
-synth = "build/eco/synth/herschelite.v"
-def   = "build/eco/layout/filled.def"
-gds   = "build/eco/layout/final.gds"
+synth = "$eco_synth"
+def   = "$eco_def"
+gds   = "$eco_gds"
 
 # Pad views by corner
 [[corner]]
@@ -56,6 +57,10 @@ reason = "the pads drive the specification's 10 pF board load, above their Liber
 # Power
 [vars]
 power_corner = "slow_1p08V_125C"
+eco_design   = "build/eco/design.json"
+eco_synth    = "build/eco/synth/herschelite.v"
+eco_def      = "build/eco/layout/filled.def"
+eco_gds      = "build/eco/layout/final.gds"
 
 [power]
 workload = "test=workload"
