@@ -11,6 +11,8 @@ import sys
 import tempfile
 from collections import defaultdict
 
+import off_chain_list
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
 # ------------------------------------------------------------------------------
@@ -593,7 +595,7 @@ def check_port_sides(report, design, profile):
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-def check_scan(report, design, masters, profile, chip):
+def check_scan(report, design, masters, profile, chip, listed=None):
     pins_of = defaultdict(dict)
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -732,7 +734,33 @@ def check_scan(report, design, masters, profile, chip):
 
     flops = [c.name for c in components.values() if FLOP.match(c.master)]
     spares = [name for name in flops if not SCAN_FLOP.match(components[name].master) and idle(name)]
-    flops = [name for name in flops if name not in spares]
+
+    # Flops listed off the chains
+    excepted = []
+    if listed is not None:
+        found = set()
+        for component in components.values():
+            entry = off_chain_list.key(component.name)
+            if entry not in listed:
+                continue
+            found.add(entry)
+            name = plain(component.name)
+            if component.name in chained:
+                report.line("scan", False, f"{name} is listed off the chains but stands on a chain")
+            elif SCAN_FLOP.match(component.master):
+                report.line("scan", False, f"{name} is listed off the chains but is a scan flop ({component.master})")
+            elif not FLOP.match(component.master):
+                report.line("scan", False, f"{name} is listed off the chains but is a {component.master}, not a flop")
+            elif component.name in spares:
+                report.line("scan", False, f"{name} is listed off the chains but is an idle spare")
+            else:
+                excepted.append(component.name)
+        for entry, (name, _) in sorted(listed.items()):
+            if entry not in found:
+                report.line("scan", False, f"{name} is listed off the chains but is not in the design")
+        report.note("scan", f"{len(excepted)} flops without scan accepted by the off-chain list"
+                    + (f": {', '.join(sorted(plain(name) for name in excepted))}" if excepted else ""))
+    flops = [name for name in flops if name not in spares and name not in excepted]
     plain_flops = [name for name in flops if not SCAN_FLOP.match(components[name].master)]
     unchained = [name for name in flops if name not in chained]
     if spares:
@@ -759,6 +787,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a partition's")
     parser.add_argument("--scan", choices=["stitched", "unstitched"], default="stitched",
                         help="'unstitched' leaves the chains unjudged, for a DEF from before stitching")
+    parser.add_argument("--off-chain", help="flip-flops kept off the chains by name, with reasons")
     parser.add_argument("--only", default=",".join(GROUPS),
                         help=f"comma-separated groups to judge, of {','.join(GROUPS)}")
     args = parser.parse_args()
@@ -769,6 +798,14 @@ def main():
 
     report = Report()
     try:
+        listed = None
+        if args.off_chain:
+            if "scan" not in groups or args.scan == "unstitched":
+                raise CheckError("an off-chain list needs the scan group judged on stitched chains")
+            try:
+                listed = off_chain_list.read(args.off_chain)
+            except off_chain_list.ListError as error:
+                raise CheckError(str(error))
         settings = flow_settings(args.config)
         chip = settings["DESIGN_NAME"] == "herschelite"
         if not chip and settings["DESIGN_NAME"] != "tx_model":
@@ -805,7 +842,7 @@ def main():
             if args.scan == "unstitched":
                 report.note("scan", "not judged, the chains are stitched after the first global placement")
             else:
-                check_scan(report, design, masters, profile, chip)
+                check_scan(report, design, masters, profile, chip, listed)
     except CheckError as error:
         print(f"FAIL check: {error}")
         return 2

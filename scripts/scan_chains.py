@@ -10,6 +10,8 @@ import random
 import re
 import sys
 
+import off_chain_list
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -467,10 +469,17 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--off-chain", help="flip-flops kept off the chains by name, with reasons")
     arguments = parser.parse_args()
 
     profile = LEVELS[arguments.level]
     try:
+        listed = {}
+        if arguments.off_chain:
+            try:
+                listed = off_chain_list.read(arguments.off_chain)
+            except off_chain_list.ListError as error:
+                raise CannotRun(str(error))
         outputs = output_pins(arguments.models)
         netlist = Netlist(arguments.netlist)
         if netlist.top != arguments.level:
@@ -526,15 +535,43 @@ def main():
                 line(False, f"{flop} is on chains {chained[flop][0]} and {chain}")
             chained[flop] = (chain, position)
 
-    # Full scan: every flop of each netlist on a chain
     netlists = [("", netlist)]
     if block_tracer:
         netlists.append((profile["block"]["instance"] + "/", block_tracer.netlist))
+
+    # Flops listed off the chains
+    excepted = set()
+    found = set()
+    for prefix, each in netlists:
+        spares = idle_flops(each)
+        for name, (master, _) in each.instances.items():
+            full = prefix + name
+            if off_chain_list.key(full) not in listed:
+                continue
+            found.add(off_chain_list.key(full))
+            if full in chained:
+                line(False, f"{full} is listed off the chains but stands on chain {chained[full][0]}")
+            elif SCAN_FLOP.match(master):
+                line(False, f"{full} is listed off the chains but is a scan flop ({master})")
+            elif not PLAIN_FLOP.match(master):
+                line(False, f"{full} is listed off the chains but is a {master}, not a flop")
+            elif name in spares:
+                line(False, f"{full} is listed off the chains but is an idle spare")
+            else:
+                excepted.add(full)
+    for entry, (name, _) in sorted(listed.items()):
+        if entry not in found:
+            line(False, f"{name} is listed off the chains but is not in the netlist")
+    if arguments.off_chain:
+        report.append(f"NOTE {netlist.top}: {len(excepted)} flops without scan accepted by the off-chain list"
+                      + (f": {', '.join(sorted(excepted))}" if excepted else ""))
+
+    # Full scan: every flop of each netlist on a chain
     for prefix, each in netlists:
         scan = [prefix + name for name, (master, _) in each.instances.items() if SCAN_FLOP.match(master)]
         spares = idle_flops(each)
         plain = [name for name, (master, _) in each.instances.items()
-                 if PLAIN_FLOP.match(master) and name not in spares]
+                 if PLAIN_FLOP.match(master) and name not in spares and prefix + name not in excepted]
         if spares:
             report.append(f"NOTE {each.top}: {len(spares)} idle spare flops (clock tied, outputs unused) left out")
         off_chain = [name for name in scan if name not in chained]

@@ -27,7 +27,7 @@ cannot_run() {
 LEVEL=${1:-}
 case $LEVEL in
   herschelite | tx_model) shift ;;
-  *) cannot_run "usage: $0 herschelite|tx_model [--stage placed|final|signoff] [--netlist FILE] [--name NAME] [--test-mode-low] [--netlist-only]" ;;
+  *) cannot_run "usage: $0 herschelite|tx_model [--stage placed|final|signoff] [--netlist FILE] [--name NAME] [--off-chain LIST] [--test-mode-low] [--netlist-only]" ;;
 esac
 
 STAGE=placed
@@ -35,14 +35,16 @@ TOP_NETLIST=
 NAME=
 PLUSARGS=
 NETLIST_ONLY=0
+OFF_CHAIN=
 while [ $# -gt 0 ]; do
   case $1 in
-    --stage | --netlist | --name) [ $# -ge 2 ] || cannot_run "$1 needs a value" ;;
+    --stage | --netlist | --name | --off-chain) [ $# -ge 2 ] || cannot_run "$1 needs a value" ;;
   esac
   case $1 in
     --stage) STAGE=$2; shift 2 ;;
     --netlist) TOP_NETLIST=$2; shift 2 ;;
     --name) NAME=$2; shift 2 ;;
+    --off-chain) OFF_CHAIN=$2; shift 2 ;;
     --test-mode-low) PLUSARGS=+test_mode_low; shift ;;
     --netlist-only) NETLIST_ONLY=1; shift ;;
     *) cannot_run "unknown argument $1" ;;
@@ -107,13 +109,22 @@ netlist_of() {
   echo "$netlist"
 }
 
-NETLIST=$(netlist_of "$LEVEL") || { echo "$NETLIST"; exit 2; }
+# A netlist given by name stands in for the level's own, which then need
+# not exist, as for a changed layout that has no flow build of its own.
+if [ -n "$TOP_NETLIST" ]; then
+  NETLIST=$TOP_NETLIST
+else
+  NETLIST=$(netlist_of "$LEVEL") || { echo "$NETLIST"; exit 2; }
+fi
 BLOCK_NETLIST=
 if [ "$LEVEL" = herschelite ]; then
   BLOCK_NETLIST=$(netlist_of tx_model) || { echo "$BLOCK_NETLIST"; exit 2; }
 fi
-[ -z "$TOP_NETLIST" ] || NETLIST=$TOP_NETLIST
 [ -f "$NETLIST" ] || cannot_run "netlist $NETLIST is missing"
+if [ -n "$OFF_CHAIN" ]; then
+  [ -f "$OFF_CHAIN" ] || cannot_run "off-chain list $OFF_CHAIN is missing"
+  echo "scan_shift: flops off the chains by $OFF_CHAIN"
+fi
 echo "scan_shift: netlist $NETLIST${BLOCK_NETLIST:+, partition $BLOCK_NETLIST}"
 if [ $NETLIST_ONLY -eq 1 ]; then
   exit 0
@@ -147,8 +158,10 @@ BLOCK_ARGUMENTS=()
 if [ -n "$BLOCK_NETLIST" ]; then
   BLOCK_ARGUMENTS=(--block-netlist "$BLOCK_NETLIST" --block-stitch-log "$(stitch_log tx_model)")
 fi
+LIST_ARGUMENTS=()
+[ -z "$OFF_CHAIN" ] || LIST_ARGUMENTS=(--off-chain "$OFF_CHAIN")
 rm -f "$OUT"/chains.txt "$OUT"/stimulus.mem "$OUT"/scan_control.svh "$OUT"/cycles.txt "$OUT"/trace.txt
-python3 "$ROOT/scripts/scan_chains.py" --level "$LEVEL" --netlist "$NETLIST" "${BLOCK_ARGUMENTS[@]}" \
+python3 "$ROOT/scripts/scan_chains.py" --level "$LEVEL" --netlist "$NETLIST" "${BLOCK_ARGUMENTS[@]}" "${LIST_ARGUMENTS[@]}" \
   --stitch-log "$(stitch_log "$LEVEL")" --models "${MODELS[@]}" --out "$OUT"
 trace_status=$?
 [ $trace_status -le 1 ] || cannot_run "the chains could not be traced"
