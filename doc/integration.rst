@@ -232,6 +232,16 @@ Capture is timed at 50 ns with every domain on ``clk``. In the project's
 flat timing of both levels (run 23) its worst hold was +0.189 ns at the
 slow corner and +0.046 ns at the fast corner.
 
+Revision 0x11 keeps the chains, their lengths and this test as in release
+1.0. Its scan shift check and its floorplan check count the same lengths on
+the changed layout. The flip-flop of CONTROL bit 4 (IRQ_ACTIVE_LOW) is on no
+chain, so pattern generation must treat its output as unknown. The scan
+test therefore does not cover that flip-flop, its load mux, the XOR that
+inverts ``irq``'s next state or the gates that form
+``|(events & irq_mask)`` ahead of that XOR. They are tested only
+functionally, by writing and reading CONTROL bit 4 over SPI and observing
+``irq`` (Herschelite-MHPP M/H preprocessor, section 13.1).
+
 5.3 Memory BIST
 ---------------
 

@@ -36,6 +36,9 @@ The files of this folder are listed below.
        limits file included unchanged
    * - ``irq_active_low.tcl``
      - The gate change on the spare cells of the routed chip (section 6)
+   * - ``off_chain.txt``
+     - The flip-flops kept off the scan chains, with their reasons
+       (section 7)
 
 The register file gains one register and three small changes. The bit is
 loaded by every CONTROL write, ``irq``'s next state becomes
@@ -389,9 +392,38 @@ scan input. The bit therefore stays off the eight scan chains, whose lengths
 and order are unchanged. The scan test neither loads nor observes it, so the
 bit, its write-enable mux and the XOR path in ``irq``'s next state are not
 covered by the scan test, nor is the bit's input of the read-back gate of
-CONTROL bit 4. Pattern generation must take the flip-flop as
-an unknown. The bit and its paths can be tested only functionally, by
-writing and reading CONTROL bit 4 over SPI and observing ``irq``.
+CONTROL bit 4. The gates that form ``|(events & irq_mask)`` reach no other
+register than ``irq`` through the XOR, so they are not observed either.
+Pattern generation must take the flip-flop as an unknown. The bit and its
+paths can be tested only functionally, by writing and reading CONTROL bit 4
+over SPI and observing ``irq``.
+
+``off_chain.txt`` names the flip-flop and gives the reason. The scan shift
+check and the floorplan and scan check of the changed layout read it, and
+fail on a flip-flop without scan that it does not name and on a listed name
+that the layout does not hold, that stands on a chain or that is an idle
+spare. Their targets are given below. Release 1.0's checks do not read the
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``check-scan-eco``
+     - Scan shift of the sign-off command's netlist of the changed layout
+       (``SCAN_ECO_NETLIST``, by default
+       ``build/signoff/herschelite_eco/layout/final.v``) with the partition's
+       signed-off netlist and release 1.0's stitch logs
+   * - ``check-floorplan-eco``
+     - The floorplan and scan check on ``build/eco/layout/final.def``
+       (``FLOORPLAN_ECO_DEF``), which holds release 1.0's placement and the
+       changed nets
+   * - ``check-scan-eco-bad``, ``check-floorplan-eco-bad``
+     - Each check on three faulty lists written by
+       ``tests/make_off_chain_bad.py``: the list emptied, a name that the
+       layout does not hold, and a scan flip-flop of a chain. Each must fail
+       with its own line
 
 8. Open
 =======
@@ -413,8 +445,5 @@ writing and reading CONTROL bit 4 over SPI and observing ``irq``.
   at hand. A rebuilt chip can give other choices, and the bound on the
   rerouted nets in ``signoff/herschelite_eco.toml`` must then follow the
   script's report.
-- The project's scan chain check fails on a flip-flop without scan, so it
-  needs the new flip-flop as an exception before it can judge the changed
-  layout.
 - The reset value of the bit cannot fail on the released RTL, which reads 0
   there. Variant A shows the check failing.
