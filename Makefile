@@ -201,7 +201,8 @@ SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-h
                      doc-pads handoff-1.0 \
                      build-eco signoff-herschelite_eco power-typ-herschelite_eco \
                      check-reset-eco check-clock-eco check-flat-eco check-current-eco \
-                     check-scan-eco check-floorplan-eco eco-bench-bad eco-bench-bad-netlist \
+                     check-scan-eco check-floorplan-eco check-scan-eco-bad check-floorplan-eco-bad \
+                     eco-bench-bad eco-bench-bad-netlist \
                      doc-board-timing-eco doc-clock-eco handoff
 SIGNOFF_CONFIGS    = $(LEVELS) herschelite_eco
 SIGNOFF_RUNS       = $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix power-typ-,$(SIGNOFF_CONFIGS))
@@ -290,9 +291,10 @@ help:
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
-	@echo "  signoff     every level to GDS, the sign-off command, the own checks and the hand-off"
-	@echo "  release     the sign-off command's release bars on each level, after make signoff"
-	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
+	@echo "  signoff     release 1.0 and revision 0x11 to GDS, the sign-off command, the own checks and the hand-offs"
+	@echo "  release     the sign-off command's release bars on release 1.1 (RELEASE_CONFIGS), after make signoff"
+	@echo "  handoff     release 1.1: GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
+	@echo "  handoff-1.0 release 1.0's hand-off into build/handoff_1.0"
 	@echo "  eco-rtl     the sources with eco/irq_active_low.patch applied, in build/eco/src"
 	@echo "  eco-synth   synthesis of the patched chip into build/eco/synth"
 	@echo "  eco-synth-release  the released RTL with the same settings, into build/eco/synth_release"
@@ -300,6 +302,11 @@ help:
 	@echo "  eco-netlist eco/irq_active_low.eco applied to the released netlist, into build/eco/netlist"
 	@echo "  eco-bench   the chip bench on the patched copy (ECO_BENCH_OUT, default build/eco/bench)"
 	@echo "  eco-bench-bad  the patched bench on the released register file, which must fail"
+	@echo "  eco-bench-bad-netlist  the irq_polarity run on release 1.0's netlists, which must fail"
 	@echo "  eco-layout  revision 0x11 on the routed chip's spare cells, into build/eco/layout"
 	@echo "  eco-gds     GDS, seal ring and fill of the patched layout"
 	@echo "  eco-signoff the sign-off command on the patched layout (ECO_CHECKS, ECO_SIGNOFF_OUT)"
+	@echo "  checks-eco  reset simulation, clock report, flat timing and current density of revision 0x11"
+	@echo "  check-scan-eco check-floorplan-eco  scan trace and floorplan check of revision 0x11, with eco/off_chain.txt"
+	@echo "  check-scan-eco-bad check-floorplan-eco-bad  the same on bad off-chain lists, which must fail"
+	@echo "  doc-board-timing-eco doc-clock-eco  the board-timing sheet and clock report from revision 0x11"
