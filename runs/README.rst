@@ -216,3 +216,13 @@ decided something.
      - 0 (router)
      - 0.612
      - ``34_eco_on_release_1_0.rst``
+   * - 35
+     - herschelite
+     - revision 0x11 whole on release 1.0's database, own checks, gate simulation mended in the patched bench
+     - +1.276 (sign-off); +0.952 flat with the fill
+     - 0
+     - +0.124 (slow), +0.033 (fast), sign-off, every mode; +0.040 flat with the fill
+     - not reported
+     - 0 (router)
+     - 0.612
+     - ``35_eco_whole_run.rst``
