@@ -481,3 +481,8 @@ with an error and its levels check failed, both because that build folder
 held no sign-off run of the partition on the partition's GDS that the
 change's configuration names, so nothing showed that macro clean. The
 change's lvs is therefore not judged.
+
+Run 35 judged the change whole on release 1.0's database, with the
+partition's sign-off run in the same build folder: drc, lvs (26 of 26) and
+levels passed there, and the gate simulation passed once the patched bench
+started the design's assertions after four ``clk`` edges under reset.

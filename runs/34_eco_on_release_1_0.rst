@@ -79,3 +79,6 @@ Not run here: drc, lvs, antenna, power, ir, gatesim, coverage, mutants and
 crossings of the change, the project's own checks on its layout, its
 hand-off views, board-timing sheet and clock report, and the release bars.
 ``make signoff`` does not yet build the change.
+
+Run 35 ran these on the same build, and ``make signoff`` now builds the
+change after release 1.0.
