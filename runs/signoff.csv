@@ -17,6 +17,24 @@ herschelite,setup_slack_ns,1.27642
 herschelite,synth_cells,24965
 herschelite,timed_endpoints,64665
 herschelite,wire_length_um,2.84751e+06
+herschelite_eco,bench_build_cycles_half,93195
+herschelite_eco,bench_build_cycles_mixed,93195
+herschelite_eco,bench_build_cycles_quarter,93195
+herschelite_eco,bench_encode_cycles,11739
+herschelite_eco,cell_area_um2,612307
+herschelite_eco,core_area_um2,9.14458e+06
+herschelite_eco,die_area_um2,1.40625e+07
+herschelite_eco,excepted_endpoints,958
+herschelite_eco,exceptions,17
+herschelite_eco,hold_slack_ns,0.033164
+herschelite_eco,max_delays_ns,48.76
+herschelite_eco,multicycles,6
+herschelite_eco,period_ns,11.76
+herschelite_eco,power_mw,22.4061
+herschelite_eco,setup_slack_ns,1.27642
+herschelite_eco,synth_cells,25076
+herschelite_eco,timed_endpoints,64672
+herschelite_eco,wire_length_um,2.84794e+06
 tx_model,cell_area_um2,138038
 tx_model,core_area_um2,1.22889e+06
 tx_model,die_area_um2,1.2768e+06
