@@ -91,6 +91,11 @@ The targets of ``makefiles/eco.mk`` are listed below. Each writes under
    * - ``eco-bench-bad``
      - The patched bench on the released ``register_file.sv``, which must
        fail. It prints every failing bench line
+   * - ``eco-bench-bad-netlist``
+     - The gate simulation of ``signoff/herschelite_eco.toml`` with its
+       files pointed at release 1.0's synthesized netlist and filled DEF
+       and the bench reduced to the irq_polarity run, which must fail. It
+       prints each failing check with the number of simulations that show it
    * - ``eco-layout``
      - Runs ``irq_active_low.tcl`` on the chip's routed database
        (``build/herschelite``, stage ``5_route``) into
@@ -104,6 +109,20 @@ The targets of ``makefiles/eco.mk`` are listed below. Each writes under
      - The sign-off command on ``signoff/herschelite_eco.toml`` under the
        chip lock, with the checks of ``ECO_CHECKS`` into
        ``ECO_SIGNOFF_OUT`` (``build/eco/signoff`` by default)
+   * - ``checks-eco``
+     - The four-state reset simulation of the patched RTL, and the clock
+       report, flat timing on the filled DEF and current density of the
+       changed layout, reading the whole sign-off run in
+       ``build/signoff/herschelite_eco``, into ``build/eco/checks``
+   * - ``doc-board-timing-eco``, ``doc-clock-eco``
+     - The board-timing sheet and clock report from that run, into
+       ``doc/``
+   * - ``handoff``
+     - The hand-off of release 1.1 (the changed chip and the partition)
+       into ``build/handoff``. ``handoff-1.0`` gives release 1.0's
+
+``make signoff`` runs them all after release 1.0's steps, with the sign-off
+command whole on the change's configuration.
 
 3. Bench
 ========
@@ -428,16 +447,14 @@ list.
 8. Open
 =======
 
-- The layout of the change is not signed off. Run 33 ran the design,
-  bench, logic, frozen, placement, routing, antenna, crossings, timing and
-  goals checks, which passed, and the gate simulation, which failed on the
-  final netlist from seed 2 in every run, at the first clock edge, in the
-  SRAM wrapper's assertion of ``tx_model``. That start holds the
-  partition's BIST enable and both BIST port enables at 1 before its reset
-  acts. The same runs passed from the other three starts, and the released
-  chip passed from all four. drc, lvs, power, ir and the other checks were
-  not run on the patched layout.
-- Coverage and mutants were not run on the patched copy.
+- In run 33 the gate simulation failed on the final netlist from seed 2 in
+  every run, at the first clock edge, in the SRAM wrapper's assertion of
+  ``tx_model``. That start holds the partition's BIST enable and both BIST
+  port enables at 1 before its reset acts. The patched bench starts the
+  design's assertions after the fourth ``clk`` edge with ``rst_n`` low, and
+  the gate simulation passed from every start in run 35. The released
+  bench keeps its start, so release 1.0's gate simulation can still fail
+  from a start like that one.
 - The gate list itself rests on the simulation of section 5, not on a
   proof. The patched layout is proved equal to the patched synthesis and to
   the patched RTL by the sign-off command (run 33).

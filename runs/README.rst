@@ -226,3 +226,13 @@ decided something.
      - 0 (router)
      - 0.612
      - ``35_eco_whole_run.rst``
+   * - 36
+     - both
+     - release 1.1: make signoff from an empty build folder (release 1.0, then revision 0x11), release bars on tx_model and herschelite_eco
+     - +1.276 chip and change, +3.108 ``tx_model`` (sign-off); +0.952 flat with the fill
+     - 0
+     - +0.033 chip and change, +0.046 ``tx_model`` (fast), sign-off; +0.040 flat with the fill
+     - 0
+     - 0
+     - 0.612 chip, 0.138 ``tx_model``
+     - ``36_release_1_1.rst``
