@@ -236,3 +236,13 @@ decided something.
      - 0
      - 0.612 chip, 0.138 ``tx_model``
      - ``36_release_1_1.rst``
+   * - 37
+     - both
+     - both releases rebuilt by make signoff on a new machine from an empty build folder; figures and documents equal run 36's; extra DRC rules once on release 1.0's chip; fill row tried again
+     - +1.276 chip and change, +3.108 ``tx_model`` (sign-off); +0.952 flat with the fill
+     - 0
+     - +0.033 chip and change, +0.046 ``tx_model`` (fast), sign-off; +0.040 flat with the fill
+     - 0
+     - 0
+     - 0.612 chip, 0.138 ``tx_model``
+     - ``37_release_on_new_machine.rst``

@@ -95,9 +95,16 @@ these.
 `signoff/pending` holds one row of the project's own, `fill_parasitics`,
 whose reason starts with `tool:`. The sign-off command's extraction reads
 the fill shapes of the DEFs and leaves them out, so its timing is without
-the fill's coupling, as version 1.6d still does (run 35). The project's
+the fill's coupling, as version 1.6d still does (runs 35 and 37). The project's
 flat timing of both levels on the router's extraction of the filled DEFs
 stands in for it, and passes for both releases (runs 31, 35 and 36).
+
+Run 37 rebuilt both releases with `make signoff` from an empty build
+folder on a new machine, at commit cbc0346 (release 1.1's design): all 32
+steps passed in 113 minutes with every figure, `runs/signoff.csv` and the
+documents in `doc/` unchanged from run 36. The partition's timing views are
+written one corner a session, and its fast view's clock-to-output values
+(0.56 to 2.06 ns) lie well below the slow view's (1.31 to 4.79 ns).
 
 The board-timing sheet, clock report and hand-off views (`make handoff`)
 are those of release 1.1. `make handoff-1.0` collects release 1.0's. The
@@ -192,8 +199,11 @@ from them.
   every one of the markers comes from the kit's I/O cells paired with the
   flow's bond pad. The kit's own bond pad cell trips it against the same
   I/O cells, so the bond pads stay as placed (run 29).
-- The kit's extra DRC rules are not run on the chip, which a release of
-  over 10,000 cells leaves out.
+- The chip configurations leave the kit's extra DRC rules out, as a
+  release of over 10,000 cells does. They were run once by the sign-off
+  command on release 1.0's chip, from a scratch configuration that differs
+  only in that setting, and passed (run 37); they were not run on release
+  1.1's layout. The partition's own sign-off runs them on every run.
 - The port-conflict assertion in the SRAM wrapper of `tx_model` judges the
   first clock edge, before the partition's asynchronous reset has acted on
   flip-flops whose reset was low from the start. A gate simulation can
