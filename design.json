@@ -76,7 +76,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=p24_quarter",
@@ -88,7 +88,8 @@
       "+test=reset_chip",
       "+test=bist",
       "+test=spi",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=irq_polarity"
     ]
   },
   "spec": "doc/plan.rst",

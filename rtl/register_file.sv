@@ -57,7 +57,7 @@ module register_file (
   localparam logic [6:0] ADDR_TX_FIXES     = 7'h12;
 
   localparam logic [7:0] ID_VALUE          = 8'h48;
-  localparam logic [7:0] VERSION_VALUE     = 8'h10;
+  localparam logic [7:0] VERSION_VALUE     = 8'h11;
   localparam logic [6:0] COLUMNS_MAX       = 7'd120;
 
   // --------------------------------------------------------------------------
@@ -132,6 +132,7 @@ module register_file (
   // Configuration registers
   // --------------------------------------------------------------------------
   logic [2:0] soft_resets;
+  logic       irq_active_low;
   logic [7:0] irq_mask;
   logic [6:0] columns_written;
 
@@ -147,20 +148,22 @@ module register_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_resets  <= 3'd0;
-      cfg_columns  <= COLUMNS_MAX;
-      cfg_parity   <= 2'd2;
-      cfg_rates    <= 2'd0;
-      cfg_slot_map <= 16'h0001;
-      irq_mask     <= 8'd0;
-      bist_start   <= 1'b0;
+      soft_resets    <= 3'd0;
+      irq_active_low <= 1'b0;
+      cfg_columns    <= COLUMNS_MAX;
+      cfg_parity     <= 2'd2;
+      cfg_rates      <= 2'd0;
+      cfg_slot_map   <= 16'h0001;
+      irq_mask       <= 8'd0;
+      bist_start     <= 1'b0;
     end else begin
       bist_start <= 1'b0;
       if (write_strobe) begin
         case (write_address)
           ADDR_CONTROL: begin
-            soft_resets <= write_data[2:0];
-            bist_start  <= write_data[3];
+            soft_resets    <= write_data[2:0];
+            bist_start     <= write_data[3];
+            irq_active_low <= write_data[4];
           end
           ADDR_COLUMNS:     cfg_columns        <= columns_written;
           ADDR_PARITY:      cfg_parity         <= write_data[1:0];
@@ -194,7 +197,7 @@ module register_file (
       status_pin <= 1'b0;
     end else begin
       events     <= (events & ~events_clear) | event_pulses;
-      irq        <= |(events & irq_mask);
+      irq        <= (|(events & irq_mask)) ^ irq_active_low;
       status_pin <= status_bits[0] & status_bits[1];
     end
   end
@@ -210,7 +213,7 @@ module register_file (
     case (read_address_held)
       ADDR_ID:          read_value = ID_VALUE;
       ADDR_VERSION:     read_value = VERSION_VALUE;
-      ADDR_CONTROL:     read_value = {5'd0, soft_resets};
+      ADDR_CONTROL:     read_value = {3'd0, irq_active_low, 1'b0, soft_resets};
       ADDR_COLUMNS:     read_value = {1'b0, cfg_columns};
       ADDR_PARITY:      read_value = {6'd0, cfg_parity};
       ADDR_RATES:       read_value = {6'd0, cfg_rates};
