@@ -1056,3 +1056,291 @@ CONTROL bit 4 over SPI and observes ``irq`` (Herschelite-MHPP revision
 0x11, section 3.1). The project runs no pattern generation, so this
 section rests on the connections of the changed netlist and gives no fault
 coverage.
+
+14. Workload power
+==================
+
+Release 1.2 keeps revision 0x11's function and cuts the chip's workload
+power at the slow corner from 22.41 mW (release 1.1, run 36) to at most
+17.9 mW, ``tx_model`` included. Power is the sign-off command's figure on
+the bench's workload run (one 120-column frame at full input rate, then
+the frame's first group emitted, 310,373 ``clk`` cycles), with the final
+netlist's own activity. This section was written from the starting layout
+of release 1.2, run 38, before any change for power. That layout is
+revision 0x11 folded into the sources and placed, clocked and routed by
+release 1.1's scripts.
+
+14.1 Where the power goes
+-------------------------
+
+The table below splits the workload power of run 38 by group. The chip's
+figures leave ``tx_model`` out, and the partition's are those of its own
+run. The chip's clock network, its sequential power and the partition's
+clock and sequential power together take 15.7 mW, 72% of the total, while
+the combinational logic of both levels takes 0.50 mW. The registers' clock
+pins take the power, not their data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Chip (mW)
+     - ``tx_model`` (mW)
+   * - Clock network
+     - 4.18
+     - 0.86
+   * - Sequential
+     - 8.79
+     - 1.86
+   * - Combinational
+     - 0.40
+     - 0.10
+   * - SRAM macros
+     - 0.84
+     - 0.95
+   * - Pads
+     - 3.91
+     - 0
+   * - Total
+     - 18.12
+     - 3.76
+
+The pads' 3.91 mW are set by the function. The forwarded clock alone takes
+2.16 mW into its 10 pF board load, and each output data pad about 0.21 mW.
+
+14.2 Registers by unit
+----------------------
+
+A flip-flop that is clocked on every cycle takes about 2.9 uW at the slow
+corner (the BIST controller's 496 registers take 1.454 mW), nearly all of
+it in its clock pin. A register's clocked share below is the share of the
+workload's ``clk`` cycles on which its clock pin pulses, read from the
+activity of the final netlist. The table below gives each unit of the chip
+with its registers, the share behind a clock gate, the mean clocked share
+of the gated ones, and the sequential power of the free and the gated
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Behind a gate
+     - Clocked share of the gated
+     - Free registers (mW)
+     - Gated registers (mW)
+   * - Frame builder
+     - 2,091
+     - 64%
+     - 0.079
+     - 2.028
+     - 0.416
+   * - BIST controller
+     - 496
+     - 0%
+     -
+     - 1.454
+     - 0
+   * - Group formatter
+     - 684
+     - 27%
+     - 0.403
+     - 1.288
+     - 0.211
+   * - SCCC encoder
+     - 401
+     - 18%
+     - 0.665
+     - 0.922
+     - 0.173
+   * - Packet formatter
+     - 542
+     - 37%
+     - 0.079
+     - 0.893
+     - 0.044
+   * - Slot scheduler
+     - 673
+     - 76%
+     - 0.099
+     - 0.430
+     - 0.130
+   * - SPI port and register file
+     - 148
+     - 41%
+     - 0.024
+     - 0.250
+     - 0.004
+   * - TS receivers (two)
+     - 484
+     - 76%
+     - 0.045
+     - 0.330
+     - 0.089
+   * - Output formatter
+     - 57
+     - 100%
+     - 0.402
+     - 0
+     - 0.070
+   * - Clocks and resets
+     - 17
+     - 24%
+     - 0.318
+     - 0.048
+     - 0.004
+
+The free registers take 7.6 mW of the chip's 8.79 mW of sequential power.
+The gates that run long are listed below with the share of cycles on which
+each passes a clock. The column lanes' slot, chain and request gates pass
+0.2% to 3.8% of cycles, and each receiver FIFO entry's gate under 0.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocked share
+     - What it opens for
+   * - ``u_frame_builder.u_drain_gate``
+     - 0.724
+     - The drain of an encoded frame
+   * - ``u_sccc.u_writer_gate``
+     - 0.724
+     - The SCCC block writer
+   * - ``u_group_formatter.u_build_gate``
+     - 0.403
+     - The build of a group
+   * - ``u_sccc.u_reader_gate``
+     - 0.403
+     - The SCCC block reader
+   * - ``u_output_formatter.u_unit_gate``
+     - 0.402
+     - The output formatter
+   * - ``u_slot_scheduler.u_fifo_gate``
+     - 0.099
+     - The main-service FIFO
+   * - ``u_packet_formatter.u_pass_gate``
+     - 0.079
+     - A packet passed through
+
+``tx_model`` holds 1,355 registers, 303 of them free, with a mean clocked
+share of 0.464. Its datapath gate passes 0.396 of cycles and its
+interleaver ring gate 0.104.
+
+14.3 Clock tree
+---------------
+
+The chip's tree of run 38 has 1,636 buffers and inverters between the
+``clk`` pad and 5,593 flip-flops, 19 macro clock pins and 47 clock gates.
+Ten ``sg13g2_buf_16`` form the trunk from the southwest corner (0.16 mW),
+and the tree builder's tree below it is ten levels deep. The table below
+counts the buffers by level below the trunk's tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Buffers
+     - 2
+     - 4
+     - 7
+     - 17
+     - 33
+     - 99
+     - 367
+     - 837
+     - 251
+     - 9
+   * - Power (mW)
+     - 0.05
+     - 0.11
+     - 0.11
+     - 0.12
+     - 0.25
+     - 0.44
+     - 0.96
+     - 1.81
+     - 0.12
+     - 0.00
+
+The leaves are levels 7 to 10, 1,464 buffers that take 2.89 mW. Most of the
+clock network's power is in the 898 buffers that no gate stops, which take
+3.78 mW, against 0.33 mW in the 738 buffers behind the gates. The tree
+builder's clusters are at most 60 um across, which gives one buffer for
+every 3.4 sinks where the kit's fanout limit of 8 allows one for eight.
+
+14.4 Changes
+------------
+
+Each change below comes from a line of sections 14.2 and 14.3, and its
+estimate follows from the free registers' power and the clocked share that
+the new gate is expected to reach. Every new gate is a ``clock_gate``
+(``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so that scan
+shift clocks every register, and it stays open while its unit is busy and
+while a registered copy of a control bit differs from the bit, so that the
+bit's own change always reaches the registers that follow it. Bits that
+hardware sets (EVENTS, ``irq``, counters and status) keep updating, either
+as loads of their gate's enable or ungated. Each gate has assertions beside
+it in the RTL that tie its enable to the loads it serves, written from the
+registers' next values and the unit's state rather than from the enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+     - Estimate (mW)
+   * - P1
+     - BIST controller gated outside a march, open while it runs, while
+       its registered start or hold differs and until its outputs are back
+       at rest
+     - 1.4
+   * - P2
+     - Frame builder: write, encode and drain registers gated on the
+       enables that load them, and the drain gate narrowed to the cycles
+       that move a byte
+     - 1.5
+   * - P3
+     - Group formatter: the free registers behind the build gate or gates
+       of their own
+     - 0.8
+   * - P4
+     - SCCC encoder: the free registers and the writer and reader gates
+       narrowed to the cycles that move a symbol
+     - 0.5
+   * - P5
+     - Packet formatter: the free registers gated on packet starts and
+       byte loads
+     - 0.8
+   * - P6
+     - Slot scheduler: the free registers gated on slot and packet events
+     - 0.3
+   * - P7
+     - Register file: configuration registers gated on writes, with the
+       hardware-set bits in the enable or left free
+     - 0.2
+   * - P8
+     - Clock tree: clusters formed under each gate, each gate placed at
+       the centre of its registers, clusters of eight at a diameter that
+       fits the register density, and the trunk kept to the stages that
+       the die needs
+     - 2.0
+   * - Total
+     -
+     - 7.5
+
+The estimate gives about 14.4 mW for the chip with ``tx_model``, against
+the goal of 17.9 mW. ``tx_model`` is left as it stands: its free registers
+take at most 0.9 mW, its mutant bar has no margin under a fixed bench, and
+its layout and timing views then repeat exactly. The pads, the SRAMs and
+the combinational logic are not changed.
