@@ -11,7 +11,6 @@ include makefiles/handoff.mk
 include tools/equivalence.mk
 include makefiles/fill.mk
 include makefiles/docs.mk
-include makefiles/eco.mk
 
 SHELL  := /bin/bash
 BUILD  := $(CURDIR)/build
@@ -178,15 +177,13 @@ check:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.0 first: every level to GDS, the partition with its views
-# first, the sign-off command whole on each level, the project's own checks
-# on the signed-off layouts, the pad list and release 1.0's hand-off. Then
-# revision 0x11 (release 1.1): the patched RTL's synthesis, the metal-only
-# change on release 1.0's routed chip, the sign-off command whole on it, the
-# own checks on its layout, the board-timing sheet and clock report written
-# from it, and its hand-off. Every step runs, whatever failed before it,
-# and the run ends non-zero if any step failed. The sign-off command waits
-# for a lock, so that one whole run at a time is in progress on the machine.
+# Every level to GDS, the partition with its views first, the sign-off
+# command whole on each level, the typical-corner power, the project's own
+# checks on the signed-off layouts, the pad list, board-timing sheet and
+# clock report written from the chip's run, and the hand-off. Every step
+# runs, whatever failed before it, and the run ends non-zero if any step
+# failed. The sign-off command waits for a lock, so that one whole run at a
+# time is in progress on the machine.
 SIGNOFF_LOCK   ?= /var/cache/herschelite/signoff.lock
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
@@ -198,20 +195,14 @@ SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-h
                      power-typ-tx_model power-typ-herschelite check-reset check-clock check-flat check-current \
                      check-scan-tx_model check-scan-herschelite \
                      check-floorplan-tx_model check-floorplan-herschelite \
-                     doc-pads handoff-1.0 \
-                     build-eco signoff-herschelite_eco power-typ-herschelite_eco \
-                     check-reset-eco check-clock-eco check-flat-eco check-current-eco \
-                     check-scan-eco check-floorplan-eco check-scan-eco-bad check-floorplan-eco-bad \
-                     eco-bench-bad eco-bench-bad-netlist \
-                     doc-board-timing-eco doc-clock-eco handoff
-SIGNOFF_CONFIGS    = $(LEVELS) herschelite_eco
+                     doc-pads doc-board-timing doc-clock handoff
+SIGNOFF_CONFIGS    = $(LEVELS)
 SIGNOFF_RUNS       = $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix power-typ-,$(SIGNOFF_CONFIGS))
 SIGNOFF_MAKE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 
 # Make goals of a step, where they are not the step's own name
 signoff_goals.build-tx_model         = place-tx_model final-tx_model fill-tx_model views-tx_model
 signoff_goals.build-herschelite      = place-herschelite final-herschelite fill-herschelite
-signoff_goals.build-eco              = eco-synth eco-layout eco-gds
 signoff_goals.check-scan-tx_model    = check-scan-tx_model SCAN_STAGE=signoff
 signoff_goals.check-scan-herschelite = check-scan-herschelite SCAN_STAGE=signoff
 
@@ -260,11 +251,9 @@ signoff:
 	  printf 'signoff: %d passed, %d failed\n' $$passed $$failed; \
 	  [ $$failed -eq 0 ]; }
 
-# Release: the release bars on each configuration of the current release
-# (1.1, the partition and revision 0x11's chip), after a make signoff, in
+# Release: the release bars on both levels, after a make signoff, in
 # folders of their own so that the sign-off runs' reports stay in place.
-# RELEASE_CONFIGS="tx_model herschelite" gives release 1.0's.
-RELEASE_CONFIGS ?= tx_model herschelite_eco
+RELEASE_CONFIGS ?= $(LEVELS)
 
 .PHONY: release
 release:
@@ -291,22 +280,6 @@ help:
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
-	@echo "  signoff     release 1.0 and revision 0x11 to GDS, the sign-off command, the own checks and the hand-offs"
-	@echo "  release     the sign-off command's release bars on release 1.1 (RELEASE_CONFIGS), after make signoff"
-	@echo "  handoff     release 1.1: GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
-	@echo "  handoff-1.0 release 1.0's hand-off into build/handoff_1.0"
-	@echo "  eco-rtl     the sources with eco/irq_active_low.patch applied, in build/eco/src"
-	@echo "  eco-synth   synthesis of the patched chip into build/eco/synth"
-	@echo "  eco-synth-release  the released RTL with the same settings, into build/eco/synth_release"
-	@echo "  eco-cells   register-block cells that differ after synthesis, into build/eco/cells.txt"
-	@echo "  eco-netlist eco/irq_active_low.eco applied to the released netlist, into build/eco/netlist"
-	@echo "  eco-bench   the chip bench on the patched copy (ECO_BENCH_OUT, default build/eco/bench)"
-	@echo "  eco-bench-bad  the patched bench on the released register file, which must fail"
-	@echo "  eco-bench-bad-netlist  the irq_polarity run on release 1.0's netlists, which must fail"
-	@echo "  eco-layout  revision 0x11 on the routed chip's spare cells, into build/eco/layout"
-	@echo "  eco-gds     GDS, seal ring and fill of the patched layout"
-	@echo "  eco-signoff the sign-off command on the patched layout (ECO_CHECKS, ECO_SIGNOFF_OUT)"
-	@echo "  checks-eco  reset simulation, clock report, flat timing and current density of revision 0x11"
-	@echo "  check-scan-eco check-floorplan-eco  scan trace and floorplan check of revision 0x11, with eco/off_chain.txt"
-	@echo "  check-scan-eco-bad check-floorplan-eco-bad  the same on bad off-chain lists, which must fail"
-	@echo "  doc-board-timing-eco doc-clock-eco  the board-timing sheet and clock report from revision 0x11"
+	@echo "  signoff     both levels to GDS, the sign-off command, the own checks, the sheets and the hand-off"
+	@echo "  release     the sign-off command's release bars on both levels (RELEASE_CONFIGS), after make signoff"
+	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"

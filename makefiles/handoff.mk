@@ -6,14 +6,12 @@ HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_SIGNOFF  := $(HANDOFF_ROOT)/build/signoff
 HANDOFF_VIEWS    := $(HANDOFF_ROOT)/build/tx_model/views
 
-# The current release is revision 0x11, the metal-only change on release
-# 1.0's layout. handoff-1.0 collects release 1.0 with the same rules.
-HANDOFF_RELEASE    ?= 1.1
+HANDOFF_RELEASE    ?= 1.2
 HANDOFF_DIR        ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_CHIP_RUN   ?= herschelite_eco
-HANDOFF_CHIP_VIEWS ?= $(HANDOFF_ROOT)/build/eco/views
-HANDOFF_GDS        ?= $(HANDOFF_ROOT)/build/eco/layout/final.gds
-HANDOFF_GDS_STEP   ?= make eco-gds
+HANDOFF_CHIP_RUN   ?= herschelite
+HANDOFF_CHIP_VIEWS ?= $(HANDOFF_ROOT)/build/herschelite/views
+HANDOFF_GDS        ?= $(HANDOFF_ROOT)/build/herschelite/final.gds
+HANDOFF_GDS_STEP   ?= make gds-herschelite
 HANDOFF_MANIFEST   := $(HANDOFF_DIR)/MANIFEST.txt
 HANDOFF_MISSING    := $(HANDOFF_DIR)/missing.txt
 
@@ -152,10 +150,3 @@ handoff: views-chip
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF_MANIFEST)
 	@echo "handoff: $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
-
-# Release 1.0, from its own layout and sign-off run
-.PHONY: handoff-1.0
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 HANDOFF_DIR=$(HANDOFF_ROOT)/build/handoff_1.0 \
-	  HANDOFF_CHIP_RUN=herschelite HANDOFF_CHIP_VIEWS=$(HANDOFF_ROOT)/build/herschelite/views \
-	  HANDOFF_GDS=$(HANDOFF_ROOT)/build/herschelite/final.gds HANDOFF_GDS_STEP="make gds-herschelite"

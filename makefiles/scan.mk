@@ -66,38 +66,3 @@ check-scan-bad:
 	  echo "check-scan-bad: spare failed as it must"
 	@rm -f $(SCAN_BAD)/missing.v
 	@$(call scan_case,missing,--netlist $(SCAN_BAD)/missing.v,2); echo "check-scan-bad: missing failed as it must"
-
-# ----------------------------------------------------------------------------
-# Revision 0x11
-# ----------------------------------------------------------------------------
-# The changed chip is shifted on the sign-off command's netlist of its
-# layout. The change leaves the partition and the chains as in release 1.0,
-# so the partition's signed-off netlist and the release's stitch logs serve.
-# The spare flop of the new bit has no scan input and is accepted only by
-# name, from the off-chain list.
-SCAN_ECO_NETLIST ?= $(SCAN_ROOT)/build/signoff/herschelite_eco/layout/final.v
-SCAN_OFF_CHAIN   ?= $(SCAN_ROOT)/eco/off_chain.txt
-SCAN_ECO_BAD     := $(SCAN_BUILD)/eco_bad
-
-.PHONY: check-scan-eco check-scan-eco-bad
-
-check-scan-eco:
-	$(SCAN_SHIFT) herschelite --stage signoff --netlist $(SCAN_ECO_NETLIST) --off-chain $(SCAN_OFF_CHAIN) --name eco
-
-# Each faulty list must fail the trace with the line given:
-#   empty    the banner alone, so the new bit's flop fails as unlisted
-#   absent   a name that the netlist does not hold
-#   chained  a scan flop of the chains
-scan_eco_case = $(SCAN_SHIFT) herschelite --stage signoff --netlist $(SCAN_ECO_NETLIST) \
-  --off-chain $(SCAN_ECO_BAD)/$(1).txt --name eco_bad_$(1) > $(SCAN_ECO_BAD)/$(1).log 2>&1; \
-  status=$$?; grep '^scan_chains: FAIL\|^scan_chains: NOTE herschelite: [0-9]* flops without\|^scan_shift: FAIL' $(SCAN_ECO_BAD)/$(1).log; \
-  if [ $$status -ne 1 ]; then echo "check-scan-eco-bad: $(1) ended with exit $$status, 1 expected"; exit 1; fi; \
-  if ! grep -q '$(2)' $(SCAN_ECO_BAD)/$(1).log; then echo "check-scan-eco-bad: $(1) failed without '$(2)'"; exit 1; fi; \
-  echo "check-scan-eco-bad: $(1) failed as it must"
-
-check-scan-eco-bad:
-	@mkdir -p $(SCAN_ECO_BAD)
-	@python3 $(SCAN_ROOT)/tests/make_off_chain_bad.py $(SCAN_OFF_CHAIN) $(SCAN_ECO_NETLIST) $(SCAN_ECO_BAD)
-	@$(call scan_eco_case,empty,^scan_chains: FAIL herschelite: .* 1 flops or latches without scan)
-	@$(call scan_eco_case,absent,^scan_chains: FAIL [^ ]* is listed off the chains but is not in the netlist)
-	@$(call scan_eco_case,chained,^scan_chains: FAIL [^ ]* is listed off the chains but stands on chain [0-9])

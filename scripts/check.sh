@@ -52,12 +52,6 @@ step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,benc
 # Four-state reset simulation and its bad inputs
 step reset-sim make check-reset check-reset-bad
 
-# Revision 0x11 at RTL: the patch applied to a copy, its bench with the new
-# run, the same bench failing on the released register file, and the
-# reset simulation of the patched RTL
-step eco-rtl make eco-bench eco-bench-bad check-reset-eco \
-  ECO_BENCH_OUT=build/ci/eco-bench ECO_BAD_OUT=build/ci/eco-bench-bad
-
 # The partition to its timing views, then both levels through placement,
 # each placement held to its constraints, macros and supplies, and the
 # chip's spare cells to their ties, with a faulty case

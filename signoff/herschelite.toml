@@ -68,6 +68,12 @@ workload = "test=workload"
 mode     = "func"
 corner   = "$power_corner"
 
+# Release 1.2 cuts the workload power by a fifth from release 1.1's
+# 22.41 mW at the slow corner, tx_model included.
+[[goal]]
+figure = "power_mw"
+max    = 17.9
+
 # Decks
 # The chip has about 40,000 cells, so the kit's extra rules are left out as
 # at a release, which keeps a whole run within the hour.
