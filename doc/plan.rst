@@ -973,89 +973,32 @@ that no cell moved.
 
 A spare flip-flop that a change uses has no scan input, so it stays out of
 the chains. The floorplan and scan check and the scan shift trace then
-count it as a flip-flop without scan, and they accept it only where the
-change names it with a reason in an off-chain list (section 13.1).
+count it as a flip-flop without scan. Both accept such a flip-flop only
+where an off-chain list (``--off-chain``) names it with a reason. Release
+1.2 is built with no list, so every flip-flop must stand on a chain.
 
 13. Revision 0x11
 =================
 
 Revision 0x11 adds CONTROL bit 4, IRQ_ACTIVE_LOW, which inverts ``irq``
-(Herschelite-MHPP interface, sections 4.1 and 4.2). It is a metal-only
-change of release 1.0's routed database (section 12.4) on seven spare cells
-of the register cluster, listed below with their use. The flip-flop is
-clocked by the leaf ``clknet_leaf_326__1345_`` and reset by ``net8660``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Type
-     - Use
-   * - ``spare_spi_0_dfrbp_0``
-     - ``sg13g2_dfrbp_1``
-     - The bit
-   * - ``spare_spi_registers_0_mux2_0``
-     - ``sg13g2_mux2_1``
-     - Loads ``write_data[4]`` on a CONTROL write and holds the bit otherwise
-   * - ``spare_spi_0_xor2_0``
-     - ``sg13g2_xor2_1``
-     - ``irq``'s next state, ``(|(events & irq_mask)) ^ irq_active_low``
-   * - ``spare_spi_0_and2_0``
-     - ``sg13g2_and2_1``
-     - Bit 4 of the CONTROL read-back, with the OR2
-   * - ``spare_spi_0_or2_0``
-     - ``sg13g2_or2_1``
-     - Bit 4 of the read data
-   * - ``spare_spi_0_nand2_1``
-     - ``sg13g2_nand2_1``
-     - VERSION 0x11, with the AND2 below
-   * - ``spare_spi_registers_0_and2_1``
-     - ``sg13g2_and2_1``
-     - Bit 0 of the read data
+(Herschelite-MHPP interface, sections 4.1 and 4.2). Release 1.1 made it a
+metal-only change of release 1.0's routed database (section 12.4) on seven
+spare cells of the register cluster, with the new flip-flop off the scan
+chains, and its patch, change script and sign-off configuration stand at
+release 1.1's commit. Release 1.2 builds revision 0x11 from the sources,
+with the bit in the register file's RTL and its run, irq_polarity, in the
+chip bench.
 
 13.1 Scan
 ---------
 
-The new bit stays off the scan chains. A spare flip-flop has no scan input,
-and a place on a chain would take a scan flip-flop, or a spare MUX2 and a
-new stitch, which lengthens one chain and changes the test program. The
-change keeps the eight chains, their lengths and their order as in release
-1.0. The flip-flop is named with this reason in the revision's off-chain
-list (``eco/off_chain.txt``). The scan shift check and the floorplan and
-scan check of the revision (``make check-scan-eco`` and ``make
-check-floorplan-eco``) accept a flip-flop without scan only where the list
-names it, print each accepted one in a note, and fail on a listed name that
-the layout does not hold, that stands on a chain or that is still an idle
-spare. Release 1.0's checks do not read the list.
-
-The scan test loads and unloads only the chains, so the bit's value at
-capture is unknown, and pattern generation must treat the flip-flop's
-output as unknown. The cells that the scan test leaves out are listed
-below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Reason
-   * - The flip-flop and the MUX2
-     - Neither loaded nor observed through a chain
-   * - The XOR2
-     - Its bit input is unknown, so ``irq`` captures an unknown
-   * - ``_0835_`` to ``_0838_`` (a22oi) and ``_0839_`` (nand4) of
-       ``u_core.u_spi``, which form ``|(events & irq_mask)``
-     - They reach no register but ``irq``, through the XOR2
-   * - The bit's input of ``spare_spi_0_and2_0``
-     - Driven by the flip-flop
-
-The other cells of the change stand in the read path of the register file
-with its released gates, and the scan test sees them as it sees those
-gates. The bit, its load mux and the XOR2 are tested
-functionally by the bench's irq_polarity run, which writes and reads
-CONTROL bit 4 over SPI and observes ``irq`` (Herschelite-MHPP revision
-0x11, section 3.1). The project runs no pattern generation, so this
-section rests on the connections of the changed netlist and gives no fault
-coverage.
+In release 1.2 the bit's flip-flop is a scan flip-flop like every other
+and stands on one of the eight chains, so the chains of release 1.2 differ
+in length and order from those of releases 1.0 and 1.1. No off-chain list
+is used, and the scan shift check and the floorplan and scan check fail on
+any flip-flop without scan. The scan test of release 1.2 therefore covers
+the bit, its load mux, the XOR into ``irq``'s next state and the gates of
+``|(events & irq_mask)``, which release 1.1 tested only functionally.
 
 14. Workload power
 ==================

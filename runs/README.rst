@@ -246,3 +246,13 @@ decided something.
      - 0
      - 0.612 chip, 0.138 ``tx_model``
      - ``37_release_on_new_machine.rst``
+   * - 38
+     - both
+     - starting layout of release 1.2: revision 0x11 folded into the sources, release 1.1's scripts, power alone
+     - not judged
+     - not judged
+     - not judged
+     - not reported
+     - 0 (router)
+     - not judged
+     - ``38_release_1_2_start.rst``
