@@ -192,3 +192,84 @@ against the specification as it now stands.
      - The specification requires main-service packet starts at least 752
        core cycles apart. An overflow is reported as an event.
      - Bench run ``workload`` at that spacing.
+
+4. Review of the workload power plan
+====================================
+
+The plan's section 14 (workload power, release 1.2) was reviewed before
+the RTL and layout changes by one reviewer who had no part in it and had
+only the requirements, the whole plan with that section and the
+interface's register map, modes and resets. The review hunted faults in
+ordinary operation, at mode changes and resets and against the budgets,
+and stopped at five. No finding was rated high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The group memory holds one group, so a group is always emitted and
+       its initialization bytes written back after its build has ended.
+       With the group formatter's free registers behind the build gate, the
+       memory address of the first emitted packet is stale and every
+       one-cycle write-back pulse is lost, so every group packet differs
+       from the model.
+     - Medium
+     - The group memory's port, its read-data capture and the write-back
+       path load on an enable of their own (build write, emission read or
+       write-back) or stay free (line P3).
+     - The gate assertions beside each new gate, and every bench run that
+       compares emitted group packets with the model.
+   * - 20
+     - CONTROL bit 3 (BIST start) reads 0 and must return to 0 by itself.
+       Behind a gate that opens on writes alone it stays 1, so BIST either
+       restarts at once, holding the datapath in reset, or a second start
+       written with the same value is never seen. An event strobe inside a
+       gated unit that waits for the next event to fall can undo a software
+       clear of its EVENTS bit.
+     - Medium
+     - Self-clearing bits, pulses, event strobes and valid flags are loads
+       of their gate's enable: the gate is open while such a register is
+       away from rest (lines P1 and P7, section 14.4).
+     - The gate assertions, which fail when a register would change behind
+       a closed gate, and the bench's bist run, which starts BIST twice.
+   * - 21
+     - Open while a unit is busy, the frame builder's gates would pass at
+       least 0.96 of the cycles and the SCCC writer 0.72, so lines P2 and P4
+       could save at most 0.5 and 0.43 mW. Narrower enables lose the rule's
+       protection for loads that no one listed, such as a CRC preset at a
+       row boundary or a counter's last step.
+     - Medium
+     - A gate's enable is the union of its registers' loads, held by an
+       assertion on every register behind each new or narrowed gate in
+       every bench run. Busy is no argument for an enable. The estimates of
+       P2 and P4 state what they assume, and the measured saving is given
+       by line.
+     - The gate assertions in every bench run, the mutants of the chip on
+       the gated RTL, and the workload's power (plan, section 14.5).
+   * - 22
+     - Clusters of eight fill every leaf to the kit's fanout limit, so no
+       spare flip-flop (section 12.3) or tap move of a macro or the
+       partition's clock pin can be added without breaking the limit, and a
+       metal-only change could not be made. A spare on a write-gated leaf
+       would be clocked only on writes.
+     - Medium
+     - Clusters are capped at seven loads, so every leaf keeps one free
+       load. A spare flip-flop takes a leaf that no gate stops, or a gated
+       leaf whose gate is open on every cycle that it loads (section 12.3).
+     - The spare report of the routed chip (``make report-spares``), and
+       the sign-off command's fanout check on clock nets.
+   * - 23
+     - Sections 12.1 and 13.1 describe the register file's bits with a MUX2
+       that holds them between writes, which synthesis drops once the
+       registers are write-gated.
+     - Low
+     - Section 12.1 states that a spare bit needs its MUX2 because the
+       spare flip-flop is not behind the write gate, and section 13.1
+       states the scan cover of release 1.2 without the hold mux.
+     - The plan's text. No scan coverage figure is computed.

@@ -881,8 +881,10 @@ of the register file's cells, 4 um from the centre of the unit cluster of
 ``spi_port``, so that 31 spares with five flip-flops stand together at the
 register file. It is sized for one new register bit with reset and
 read-back and a polarity option on an output. The bit takes a flip-flop, a
-MUX2 that holds it between writes, a NAND2 or NOR2 on the existing address
-decode and an AND2 and OR2 into the read-back data. The polarity option
+MUX2 that holds it between writes (the spare flip-flop is not behind the
+register file's write gate, so it needs the MUX2 even where the released
+bits have none), a NAND2 or NOR2 on the existing address decode and an AND2
+and OR2 into the read-back data. The polarity option
 takes a second flip-flop and an XOR2 in the output path, with inverters for
 either sense of an enable.
 
@@ -920,9 +922,12 @@ command needs no entry for the spares.
 The spare flip-flops are not on the clock tree. A change connects a
 spare's clock pin to the nearest leaf net of the tree that clocks its
 neighbours, which adds one load to that leaf buffer. The kit's fanout
-limit of 8 bounds this, so the leaf must have seven loads or fewer. Where
-the nearest leaf is full, the pin is routed from another leaf buffer of the
-same tree that has a free load. The new register then sees that leaf's
+limit of 8 bounds this, so the leaf must have seven loads or fewer, and
+the tree builder's clusters are therefore capped at seven loads. Where the
+nearest leaf is full, the pin is routed from another leaf buffer of the
+same tree that has a free load. From release 1.2 most leaves sit behind a
+clock gate, so a spare flip-flop takes a leaf that no gate stops, or a
+gated leaf whose gate is open on every cycle that the new register loads. The new register then sees that leaf's
 insertion delay, and its setup and hold are timed after the change like
 any other path.
 
@@ -996,9 +1001,11 @@ In release 1.2 the bit's flip-flop is a scan flip-flop like every other
 and stands on one of the eight chains, so the chains of release 1.2 differ
 in length and order from those of releases 1.0 and 1.1. No off-chain list
 is used, and the scan shift check and the floorplan and scan check fail on
-any flip-flop without scan. The scan test of release 1.2 therefore covers
-the bit, its load mux, the XOR into ``irq``'s next state and the gates of
-``|(events & irq_mask)``, which release 1.1 tested only functionally.
+any flip-flop without scan. The bit is loaded and observed through its
+chain, so scan patterns can reach the bit, the XOR into ``irq``'s next
+state and the gates of ``|(events & irq_mask)``, which release 1.1 left to
+functional test. The project runs no pattern generation, so no fault
+coverage is given.
 
 14. Workload power
 ==================
@@ -1229,13 +1236,18 @@ Each change below comes from a line of sections 14.2 and 14.3, and its
 estimate follows from the free registers' power and the clocked share that
 the new gate is expected to reach. Every new gate is a ``clock_gate``
 (``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so that scan
-shift clocks every register, and it stays open while its unit is busy and
-while a registered copy of a control bit differs from the bit, so that the
-bit's own change always reaches the registers that follow it. Bits that
-hardware sets (EVENTS, ``irq``, counters and status) keep updating, either
-as loads of their gate's enable or ungated. Each gate has assertions beside
-it in the RTL that tie its enable to the loads it serves, written from the
-registers' next values and the unit's state rather than from the enable.
+shift clocks every register. A gate's enable is the union of every load of
+the registers behind it: writes, counter steps, the return of a pulse, a
+self-clearing bit or a valid flag to rest, the capture of a macro's read
+data, and a registered copy of a control bit that differs from the bit, so
+that the bit's own change always reaches the registers that follow it.
+Bits that hardware sets (EVENTS, ``irq``, counters and status) keep
+updating, either as loads of their gate's enable or ungated. A unit being
+busy is no argument for an enable. Each gate has assertions beside it in
+the RTL, live in every bench run, that fail when a register behind it
+would change while the gate is closed (written from the registers' next
+values, not from the enable) and when the gate is open with nothing to
+load.
 
 .. list-table::
    :header-rows: 1
@@ -1246,7 +1258,8 @@ registers' next values and the unit's state rather than from the enable.
    * - P1
      - BIST controller gated outside a march, open while it runs, while
        its registered start or hold differs and until its outputs are back
-       at rest
+       at rest. The start is a one-cycle pulse of the register file, whose
+       return to 0 is a load of the register file's gate
      - 1.4
    * - P2
      - Frame builder: write, encode and drain registers gated on the
@@ -1254,9 +1267,11 @@ registers' next values and the unit's state rather than from the enable.
        that move a byte
      - 1.5
    * - P3
-     - Group formatter: the free registers behind the build gate or gates
-       of their own
-     - 0.8
+     - Group formatter: the build registers behind the build gate, and the
+       group memory's port, read-data capture and initialization-byte
+       write-back on an enable of their own (build write, emission read or
+       write-back), since emission and write-back run after the build
+     - 0.6
    * - P4
      - SCCC encoder: the free registers and the writer and reader gates
        narrowed to the cycles that move a symbol
@@ -1274,16 +1289,24 @@ registers' next values and the unit's state rather than from the enable.
      - 0.2
    * - P8
      - Clock tree: clusters formed under each gate, each gate placed at
-       the centre of its registers, clusters of eight at a diameter that
-       fits the register density, and the trunk kept to the stages that
-       the die needs
+       the centre of its registers, clusters of at most seven loads (one
+       load of each leaf stays free for a spare flip-flop or a tap move,
+       section 12.3) at a diameter that fits the register density, and the
+       trunk kept to the stages that the die needs
      - 2.0
    * - Total
      -
-     - 7.5
+     - 7.3
 
-The estimate gives about 14.4 mW for the chip with ``tx_model``, against
+The estimate gives about 14.6 mW for the chip with ``tx_model``, against
 the goal of 17.9 mW. ``tx_model`` is left as it stands: its free registers
 take at most 0.9 mW, its mutant bar has no margin under a fixed bench, and
 its layout and timing views then repeat exactly. The pads, the SRAMs and
 the combinational logic are not changed.
+
+The estimates of P2 and P4 assume that the frame builder's free registers
+end up clocked on about a quarter of the workload's cycles and the SCCC
+encoder's on about half, because a frame fills at one byte in 3.15 cycles
+and the drain and the symbol writer move data on only some of the cycles
+in which they are active. Gated whenever the unit is busy, P2 would save
+at most 0.5 mW and P4 0.43 mW. They are the least certain lines.
