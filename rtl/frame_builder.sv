@@ -112,6 +112,18 @@ module frame_builder #(
   logic [6:0]    saved_column;
   logic [11:0]   saved_word;
 
+  logic          packet_open_next;
+  logic [7:0]    packet_offset_next;
+  packet_kind_t  packet_kind_next;
+  logic          new_buffer_next;
+  logic          fill_open_next;
+  logic          fill_buffer_next;
+  logic [7:0]    fill_row_next;
+  logic [6:0]    fill_column_next;
+  logic [11:0]   fill_word_next;
+  logic          fill_complete_next;
+
+  logic          packet_start;
   logic          restore;
   logic          fill_lost;
   logic          base_open;
@@ -139,9 +151,15 @@ module frame_builder #(
   logic [2:0]    fill_req_lane;
   logic [7:0]    fill_req_byte;
   logic          fill_req_last;
+  logic          fill_req_buffer_next;
+  logic [11:0]   fill_req_word_next;
+  logic [2:0]    fill_req_lane_next;
+  logic [7:0]    fill_req_byte_next;
+  logic          fill_req_last_next;
 
-  assign restore   = packet_open & (rx_abort | (rx_valid & rx_sop));
-  assign fill_lost = restore && packet_open && packet_kind == PACKET_NEW && saved_open && new_buffer == saved_buffer;
+  assign packet_start = rx_valid & rx_sop;
+  assign restore      = packet_open & (rx_abort | packet_start);
+  assign fill_lost    = restore && packet_open && packet_kind == PACKET_NEW && saved_open && new_buffer == saved_buffer;
 
   assign base_open   = restore ? (saved_open & ~fill_lost) : fill_open;
   assign base_buffer = restore ? saved_buffer : fill_buffer;
@@ -181,110 +199,212 @@ module frame_builder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packet_open    <= 1'b0;
-      packet_offset  <= '0;
-      packet_kind    <= PACKET_IGNORE;
-      packet_columns <= '0;
-      packet_parity  <= '0;
-      packet_rates   <= '0;
-      new_buffer     <= 1'b0;
-      fill_open      <= 1'b0;
-      fill_buffer    <= 1'b0;
-      fill_row       <= '0;
-      fill_column    <= '0;
-      fill_word      <= '0;
-      fill_complete  <= 1'b0;
-      saved_open     <= 1'b0;
-      saved_buffer   <= 1'b0;
-      saved_row      <= '0;
-      saved_column   <= '0;
-      saved_word     <= '0;
-    end else begin
-      if (restore) begin
-        packet_open <= 1'b0;
-        fill_open   <= base_open;
-        fill_buffer <= base_buffer;
-        fill_row    <= base_row;
-        fill_column <= base_column;
-        fill_word   <= base_word;
-      end
+  // Packet and fill position
+  always_comb begin
+    packet_open_next   = packet_open;
+    packet_offset_next = packet_offset;
+    packet_kind_next   = packet_kind;
+    new_buffer_next    = new_buffer;
+    fill_open_next     = fill_open;
+    fill_buffer_next   = fill_buffer;
+    fill_row_next      = fill_row;
+    fill_column_next   = fill_column;
+    fill_word_next     = fill_word;
+    fill_complete_next = fill_complete;
 
-      if (rx_valid && rx_sop) begin
-        packet_open    <= 1'b1;
-        packet_offset  <= 8'd1;
-        packet_kind    <= PACKET_IGNORE;
-        packet_columns <= cfg_columns;
-        packet_parity  <= cfg_parity;
-        packet_rates   <= cfg_rates;
-        fill_complete  <= 1'b0;
-        saved_open     <= base_open;
-        saved_buffer   <= base_buffer;
-        saved_row      <= base_row;
-        saved_column   <= base_column;
-        saved_word     <= base_word;
-      end
+    if (restore) begin
+      packet_open_next = 1'b0;
+      fill_open_next   = base_open;
+      fill_buffer_next = base_buffer;
+      fill_row_next    = base_row;
+      fill_column_next = base_column;
+      fill_word_next   = base_word;
+    end
 
-      if (packet_byte) begin
-        packet_offset <= packet_offset + 8'd1;
-        if (packet_end) begin
-          packet_open <= 1'b0;
-        end
-      end
+    if (packet_start) begin
+      packet_open_next   = 1'b1;
+      packet_offset_next = 8'd1;
+      packet_kind_next   = PACKET_IGNORE;
+      fill_complete_next = 1'b0;
+    end
 
-      if (kind_byte) begin
-        if (!pusi) begin
-          packet_kind <= fill_open ? PACKET_CONTINUE : PACKET_IGNORE;
-        end else if (!new_found) begin
-          packet_kind <= PACKET_DROP;
-        end else begin
-          packet_kind <= PACKET_NEW;
-          new_buffer  <= new_target;
-          fill_open   <= 1'b1;
-          fill_buffer <= new_target;
-          fill_row    <= '0;
-          fill_column <= '0;
-          fill_word   <= '0;
-        end
+    if (packet_byte) begin
+      packet_offset_next = packet_offset + 8'd1;
+      if (packet_end) begin
+        packet_open_next = 1'b0;
       end
+    end
 
-      if (payload_write) begin
-        if (row_end) begin
-          fill_column <= '0;
-          fill_row    <= fill_row + 8'd1;
-          fill_word   <= {7'd0, 5'((fill_row + 8'd1) >> 3)};
-        end else begin
-          fill_column <= fill_column + 7'd1;
-          fill_word   <= fill_word + COLUMN_WORDS;
-        end
-        if (frame_end) begin
-          fill_open     <= 1'b0;
-          fill_complete <= 1'b1;
-        end
+    if (kind_byte) begin
+      if (!pusi) begin
+        packet_kind_next = fill_open ? PACKET_CONTINUE : PACKET_IGNORE;
+      end else if (!new_found) begin
+        packet_kind_next = PACKET_DROP;
+      end else begin
+        packet_kind_next = PACKET_NEW;
+        new_buffer_next  = new_target;
+        fill_open_next   = 1'b1;
+        fill_buffer_next = new_target;
+        fill_row_next    = '0;
+        fill_column_next = '0;
+        fill_word_next   = '0;
+      end
+    end
+
+    if (payload_write) begin
+      if (row_end) begin
+        fill_column_next = '0;
+        fill_row_next    = fill_row + 8'd1;
+        fill_word_next   = {7'd0, 5'((fill_row + 8'd1) >> 3)};
+      end else begin
+        fill_column_next = fill_column + 7'd1;
+        fill_word_next   = fill_word + COLUMN_WORDS;
+      end
+      if (frame_end) begin
+        fill_open_next     = 1'b0;
+        fill_complete_next = 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Store write request
+  assign fill_req_buffer_next = payload_write ? fill_buffer : fill_req_buffer;
+  assign fill_req_word_next   = payload_write ? fill_word : fill_req_word;
+  assign fill_req_lane_next   = payload_write ? fill_row[2:0] : fill_req_lane;
+  assign fill_req_byte_next   = payload_write ? rx_data : fill_req_byte;
+  assign fill_req_last_next   = payload_write ? frame_end : fill_req_last;
+
+  // Write path clock
+  // Packet bytes come at most once in three cycles and not at all between
+  // frames, so the packet and fill registers load only with a byte or an
+  // abort of the open packet.
+  logic        write_clk;
+  logic        write_enable;
+  logic [66:0] write_state;
+  logic [66:0] write_next;
+
+  assign write_enable = packet_start | (packet_open & (rx_valid | rx_abort)) | ~rst_n;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_req_valid  <= 1'b0;
+      packet_open     <= 1'b0;
+      packet_offset   <= '0;
+      packet_kind     <= PACKET_IGNORE;
+      new_buffer      <= 1'b0;
+      fill_open       <= 1'b0;
+      fill_buffer     <= 1'b0;
+      fill_row        <= '0;
+      fill_column     <= '0;
+      fill_word       <= '0;
+      fill_complete   <= 1'b0;
       fill_req_buffer <= 1'b0;
       fill_req_word   <= '0;
       fill_req_lane   <= '0;
       fill_req_byte   <= '0;
       fill_req_last   <= 1'b0;
     end else begin
-      fill_req_valid <= payload_write;
-      if (payload_write) begin
-        fill_req_buffer <= fill_buffer;
-        fill_req_word   <= fill_word;
-        fill_req_lane   <= fill_row[2:0];
-        fill_req_byte   <= rx_data;
-        fill_req_last   <= frame_end;
-      end
+      packet_open     <= packet_open_next;
+      packet_offset   <= packet_offset_next;
+      packet_kind     <= packet_kind_next;
+      new_buffer      <= new_buffer_next;
+      fill_open       <= fill_open_next;
+      fill_buffer     <= fill_buffer_next;
+      fill_row        <= fill_row_next;
+      fill_column     <= fill_column_next;
+      fill_word       <= fill_word_next;
+      fill_complete   <= fill_complete_next;
+      fill_req_buffer <= fill_req_buffer_next;
+      fill_req_word   <= fill_req_word_next;
+      fill_req_lane   <= fill_req_lane_next;
+      fill_req_byte   <= fill_req_byte_next;
+      fill_req_last   <= fill_req_last_next;
     end
   end
+
+  assign write_state = {packet_open, packet_offset, packet_kind, new_buffer, fill_open, fill_buffer,
+                        fill_row, fill_column, fill_word, fill_complete, fill_req_buffer,
+                        fill_req_word, fill_req_lane, fill_req_byte, fill_req_last};
+  assign write_next  = {packet_open_next, packet_offset_next, packet_kind_next, new_buffer_next,
+                        fill_open_next, fill_buffer_next, fill_row_next, fill_column_next,
+                        fill_word_next, fill_complete_next, fill_req_buffer_next,
+                        fill_req_word_next, fill_req_lane_next, fill_req_byte_next,
+                        fill_req_last_next};
+
+  // Every enable holds the reset, so that the registers clear from power-up
+  // without a clock edge. The edge that releases the reset still sees that
+  // term, so the checks of use also ask for rst_n.
+  write_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (write_next != write_state) |-> write_enable);
+  write_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && write_enable |-> (write_next != write_state));
+
+  // The request valid falls in the cycle after each write, so it stays on
+  // the free-running clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_req_valid <= 1'b0;
+    end else begin
+      fill_req_valid <= payload_write;
+    end
+  end
+
+  // Packet start clock
+  logic        start_clk;
+  logic        start_enable;
+  logic [39:0] start_state;
+  logic [39:0] start_next;
+
+  assign start_enable = packet_start | ~rst_n;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_enable),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_columns <= '0;
+      packet_parity  <= '0;
+      packet_rates   <= '0;
+      saved_open     <= 1'b0;
+      saved_buffer   <= 1'b0;
+      saved_row      <= '0;
+      saved_column   <= '0;
+      saved_word     <= '0;
+    end else begin
+      packet_columns <= cfg_columns;
+      packet_parity  <= cfg_parity;
+      packet_rates   <= cfg_rates;
+      saved_open     <= base_open;
+      saved_buffer   <= base_buffer;
+      saved_row      <= base_row;
+      saved_column   <= base_column;
+      saved_word     <= base_word;
+    end
+  end
+
+  // The gate is the only load enable of these registers. The saved position
+  // and the sampled settings may repeat from one packet to the next, so the
+  // check of use ties the gate to the opening of a packet.
+  assign start_state = {packet_columns, packet_parity, packet_rates, saved_open, saved_buffer,
+                        saved_row, saved_column, saved_word};
+  assign start_next  = packet_start ? {cfg_columns, cfg_parity, cfg_rates, base_open, base_buffer,
+                                       base_row, base_column, base_word}
+                                    : start_state;
+
+  start_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (start_next != start_state) |-> start_enable);
+  start_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && start_enable |-> (!packet_open && packet_open_next));
 
   // --------------------------------------------------------------------------
   // Encoder control
@@ -294,6 +414,7 @@ module frame_builder #(
   logic              lane_start;
   logic              encode_waiting;
   logic              encode_pick;
+  logic              encode_begin;
   logic              encode_finish;
   logic [LANES-1:0]  lane_valid;
   logic [LANES-1:0]  lane_write;
@@ -306,13 +427,52 @@ module frame_builder #(
   logic [63:0]       encode_read_high;
   logic [63:0]       store_dout [4];
 
+  logic              encode_active_next;
+  logic              encode_buffer_next;
+  logic              lane_start_next;
+  logic [15:0]       enc_cycles_next;
+  logic [7:0]        frames_done_next;
+
   assign encode_waiting = buffer_state[0] == BUFFER_ENCODE || buffer_state[1] == BUFFER_ENCODE;
   assign encode_pick    = buffer_state[0] != BUFFER_ENCODE;
+  assign encode_begin   = !encode_active && encode_waiting;
   // Lanes report finished the cycle after their last parity write, when the
   // count, started at 0, equals the cycles from the last payload write.
   assign encode_finish  = encode_active && !lane_start && (&lane_finished);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    encode_active_next = encode_active;
+    encode_buffer_next = encode_buffer;
+    lane_start_next    = 1'b0;
+    enc_cycles_next    = enc_cycles;
+    frames_done_next   = frames_done;
+    if (encode_begin) begin
+      encode_active_next = 1'b1;
+      encode_buffer_next = encode_pick;
+      lane_start_next    = 1'b1;
+    end else if (encode_finish) begin
+      encode_active_next = 1'b0;
+      enc_cycles_next    = encode_count[encode_buffer];
+      frames_done_next   = frames_done + 8'd1;
+    end
+  end
+
+  // Encoder clock
+  logic        encode_clk;
+  logic        encode_enable;
+  logic [26:0] encode_state;
+  logic [26:0] encode_next;
+
+  assign encode_enable = encode_begin | encode_finish | lane_start | ~rst_n;
+
+  clock_gate u_encode_gate (
+    .clk         (clk),
+    .enable      (encode_enable),
+    .test_enable (scan_en),
+    .gclk        (encode_clk)
+  );
+
+  always_ff @(posedge encode_clk or negedge rst_n) begin
     if (!rst_n) begin
       encode_active <= 1'b0;
       encode_buffer <= 1'b0;
@@ -320,18 +480,22 @@ module frame_builder #(
       enc_cycles    <= '0;
       frames_done   <= '0;
     end else begin
-      lane_start <= 1'b0;
-      if (!encode_active && encode_waiting) begin
-        encode_active <= 1'b1;
-        encode_buffer <= encode_pick;
-        lane_start    <= 1'b1;
-      end else if (encode_finish) begin
-        encode_active <= 1'b0;
-        enc_cycles    <= encode_count[encode_buffer];
-        frames_done   <= frames_done + 8'd1;
-      end
+      encode_active <= encode_active_next;
+      encode_buffer <= encode_buffer_next;
+      lane_start    <= lane_start_next;
+      enc_cycles    <= enc_cycles_next;
+      frames_done   <= frames_done_next;
     end
   end
+
+  assign encode_state = {encode_active, encode_buffer, lane_start, enc_cycles, frames_done};
+  assign encode_next  = {encode_active_next, encode_buffer_next, lane_start_next, enc_cycles_next,
+                         frames_done_next};
+
+  encode_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (encode_next != encode_state) |-> encode_enable);
+  encode_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && encode_enable |-> (encode_next != encode_state));
 
   assign encode_read_low  = encode_buffer ? store_dout[2] : store_dout[0];
   assign encode_read_high = encode_buffer ? store_dout[3] : store_dout[1];
@@ -456,6 +620,19 @@ module frame_builder #(
   logic [6:0]   frame_columns;
   logic         drain_pick;
 
+  drain_phase_t drain_phase_next;
+  logic         drain_buffer_next;
+  logic         drain_gap_next;
+  logic [7:0]   drain_last_row_next;
+  logic [15:0]  size_multiplicand_next;
+  logic [6:0]   size_multiplier_next;
+  logic         fi_valid_next;
+  logic [6:0]   fi_columns_next;
+  logic [1:0]   fi_parity_next;
+  logic [1:0]   fi_rates_next;
+  logic [15:0]  fi_bytes_next;
+  logic [7:0]   fi_count_next;
+
   assign frame_columns    = buffer_columns[drain_buffer];
   assign drain_start      = drain_phase == DRAIN_IDLE && !drain_gap
                             && (buffer_state[0] == BUFFER_DRAIN || buffer_state[1] == BUFFER_DRAIN);
@@ -465,7 +642,93 @@ module frame_builder #(
   assign drain_pop        = drain_valid && drain_ready;
   assign drain_finish     = drain_pop && drain_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    drain_phase_next       = drain_phase;
+    drain_buffer_next      = drain_buffer;
+    drain_gap_next         = 1'b0;
+    drain_last_row_next    = drain_last_row;
+    size_multiplicand_next = size_multiplicand;
+    size_multiplier_next   = size_multiplier;
+    fi_valid_next          = fi_valid;
+    fi_columns_next        = fi_columns;
+    fi_parity_next         = fi_parity;
+    fi_rates_next          = fi_rates;
+    fi_bytes_next          = fi_bytes;
+    fi_count_next          = fi_count;
+
+    unique case (drain_phase)
+      DRAIN_IDLE: begin
+        if (drain_start) begin
+          drain_phase_next     = DRAIN_SIZE;
+          drain_buffer_next    = drain_pick;
+          fi_columns_next      = buffer_columns[drain_pick];
+          fi_parity_next       = buffer_parity[drain_pick];
+          fi_rates_next        = buffer_rates[drain_pick];
+          fi_count_next        = buffer_number[drain_pick];
+          fi_bytes_next        = '0;
+          size_multiplier_next = buffer_columns[drain_pick] + 7'd2;
+          unique case (buffer_parity[drain_pick])
+            2'd0: begin
+              size_multiplicand_next = 16'd211;
+              drain_last_row_next    = 8'd210;
+            end
+            2'd1: begin
+              size_multiplicand_next = 16'd223;
+              drain_last_row_next    = 8'd222;
+            end
+            default: begin
+              size_multiplicand_next = 16'd235;
+              drain_last_row_next    = 8'd234;
+            end
+          endcase
+        end
+      end
+      DRAIN_SIZE: begin
+        // F = (187 + P) * (N + 2) by shift and add, seven steps at most
+        if (size_multiplier == 7'd0) begin
+          drain_phase_next = DRAIN_RUN;
+          fi_valid_next    = 1'b1;
+        end else begin
+          if (size_multiplier[0]) begin
+            fi_bytes_next = fi_bytes + size_multiplicand;
+          end
+          size_multiplicand_next = size_multiplicand << 1;
+          size_multiplier_next   = size_multiplier >> 1;
+        end
+      end
+      DRAIN_RUN: begin
+        if (drain_issue && drain_issue_last) begin
+          drain_phase_next = DRAIN_END;
+        end
+      end
+      DRAIN_END: begin
+        if (drain_finish) begin
+          drain_phase_next = DRAIN_IDLE;
+          drain_gap_next   = 1'b1;
+          fi_valid_next    = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // Drain control clock
+  logic        control_clk;
+  logic        control_enable;
+  logic [70:0] control_state;
+  logic [70:0] control_next;
+
+  assign control_enable = drain_start | drain_gap | drain_phase == DRAIN_SIZE
+                          | (drain_phase == DRAIN_RUN & drain_issue & drain_issue_last)
+                          | (drain_phase == DRAIN_END & drain_finish) | ~rst_n;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_phase       <= DRAIN_IDLE;
       drain_buffer      <= 1'b0;
@@ -480,63 +743,33 @@ module frame_builder #(
       fi_bytes          <= '0;
       fi_count          <= '0;
     end else begin
-      drain_gap <= 1'b0;
-      unique case (drain_phase)
-        DRAIN_IDLE: begin
-          if (drain_start) begin
-            drain_phase       <= DRAIN_SIZE;
-            drain_buffer      <= drain_pick;
-            fi_columns        <= buffer_columns[drain_pick];
-            fi_parity         <= buffer_parity[drain_pick];
-            fi_rates          <= buffer_rates[drain_pick];
-            fi_count          <= buffer_number[drain_pick];
-            fi_bytes          <= '0;
-            size_multiplier   <= buffer_columns[drain_pick] + 7'd2;
-            unique case (buffer_parity[drain_pick])
-              2'd0: begin
-                size_multiplicand <= 16'd211;
-                drain_last_row    <= 8'd210;
-              end
-              2'd1: begin
-                size_multiplicand <= 16'd223;
-                drain_last_row    <= 8'd222;
-              end
-              default: begin
-                size_multiplicand <= 16'd235;
-                drain_last_row    <= 8'd234;
-              end
-            endcase
-          end
-        end
-        DRAIN_SIZE: begin
-          // F = (187 + P) * (N + 2) by shift and add, seven steps at most
-          if (size_multiplier == 7'd0) begin
-            drain_phase <= DRAIN_RUN;
-            fi_valid    <= 1'b1;
-          end else begin
-            if (size_multiplier[0]) begin
-              fi_bytes <= fi_bytes + size_multiplicand;
-            end
-            size_multiplicand <= size_multiplicand << 1;
-            size_multiplier   <= size_multiplier >> 1;
-          end
-        end
-        DRAIN_RUN: begin
-          if (drain_issue && drain_issue_last) begin
-            drain_phase <= DRAIN_END;
-          end
-        end
-        DRAIN_END: begin
-          if (drain_finish) begin
-            drain_phase <= DRAIN_IDLE;
-            drain_gap   <= 1'b1;
-            fi_valid    <= 1'b0;
-          end
-        end
-      endcase
-
+      drain_phase       <= drain_phase_next;
+      drain_buffer      <= drain_buffer_next;
+      drain_gap         <= drain_gap_next;
+      drain_last_row    <= drain_last_row_next;
+      size_multiplicand <= size_multiplicand_next;
+      size_multiplier   <= size_multiplier_next;
+      fi_valid          <= fi_valid_next;
+      fi_columns        <= fi_columns_next;
+      fi_parity         <= fi_parity_next;
+      fi_rates          <= fi_rates_next;
+      fi_bytes          <= fi_bytes_next;
+      fi_count          <= fi_count_next;
     end
   end
+
+  assign control_state = {drain_phase, drain_buffer, drain_gap, drain_last_row, size_multiplicand,
+                          size_multiplier, fi_valid, fi_columns, fi_parity, fi_rates, fi_bytes,
+                          fi_count};
+  assign control_next  = {drain_phase_next, drain_buffer_next, drain_gap_next, drain_last_row_next,
+                          size_multiplicand_next, size_multiplier_next, fi_valid_next,
+                          fi_columns_next, fi_parity_next, fi_rates_next, fi_bytes_next,
+                          fi_count_next};
+
+  control_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (control_next != control_state) |-> control_enable);
+  control_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && control_enable |-> (control_next != control_state));
 
   // --------------------------------------------------------------------------
   // Drain datapath
@@ -544,7 +777,8 @@ module frame_builder #(
   // Rows are read one byte per word access, which is far above the rate that
   // the outer code takes. Tokens for the two CRC bytes pass the same pipeline
   // so that every row's CRC is complete when its first CRC byte is queued.
-  logic         drain_clk;
+  // The drain waits on the outer code for most of a group build, so the
+  // address, the token stages and the queue each load on their own enable.
   token_kind_t  issue_kind;
   logic         token_valid_1;
   logic         token_valid_2;
@@ -578,14 +812,6 @@ module frame_builder #(
     end
   end
 
-  // also clocked during reset, so that the drain counters clear
-  clock_gate u_drain_gate (
-    .clk         (clk),
-    .enable      (drain_phase != DRAIN_IDLE || drain_start || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (drain_clk)
-  );
-
   assign drain_read_word = token_high_2 ? (drain_buffer ? store_dout[3] : store_dout[1])
                                         : (drain_buffer ? store_dout[2] : store_dout[0]);
 
@@ -597,101 +823,299 @@ module frame_builder #(
     endcase
   end
 
-  always_ff @(posedge drain_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_row     <= '0;
-      drain_column  <= '0;
-      drain_word    <= '0;
-      drain_pending <= '0;
-      token_valid_1 <= 1'b0;
-      token_valid_2 <= 1'b0;
-      token_valid_3 <= 1'b0;
-      token_kind_1  <= TOKEN_DATA;
-      token_kind_2  <= TOKEN_DATA;
-      token_kind_3  <= TOKEN_DATA;
-      token_lane_1  <= '0;
-      token_lane_2  <= '0;
-      token_high_1  <= 1'b0;
-      token_high_2  <= 1'b0;
-      token_last_1  <= 1'b0;
-      token_last_2  <= 1'b0;
-      token_last_3  <= 1'b0;
-      token_byte_3  <= '0;
-      queue_head    <= '0;
-      queue_tail    <= '0;
-      queue_count   <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue_entry[i] <= '0;
+  // Read address and first token stage
+  logic [7:0]   drain_row_next;
+  logic [6:0]   drain_column_next;
+  logic [11:0]  drain_word_next;
+  token_kind_t  token_kind_1_next;
+  logic [2:0]   token_lane_1_next;
+  logic         token_high_1_next;
+  logic         token_last_1_next;
+
+  always_comb begin
+    drain_row_next    = drain_row;
+    drain_column_next = drain_column;
+    drain_word_next   = drain_word;
+    if (drain_start) begin
+      drain_row_next    = '0;
+      drain_column_next = '0;
+      drain_word_next   = '0;
+    end else if (drain_issue) begin
+      if (drain_column == frame_columns + 7'd1) begin
+        drain_column_next = '0;
+        drain_row_next    = drain_row + 8'd1;
+        drain_word_next   = {7'd0, 5'((drain_row + 8'd1) >> 3)};
+      end else begin
+        drain_column_next = drain_column + 7'd1;
+        drain_word_next   = drain_word + COLUMN_WORDS;
       end
-    end else begin
-      if (drain_start) begin
-        drain_row    <= '0;
-        drain_column <= '0;
-        drain_word   <= '0;
-      end else if (drain_issue) begin
-        if (drain_column == frame_columns + 7'd1) begin
-          drain_column <= '0;
-          drain_row    <= drain_row + 8'd1;
-          drain_word   <= {7'd0, 5'((drain_row + 8'd1) >> 3)};
-        end else begin
-          drain_column <= drain_column + 7'd1;
-          drain_word   <= drain_word + COLUMN_WORDS;
-        end
-      end
-
-      drain_pending <= drain_pending + {2'd0, drain_issue} - {2'd0, drain_pop};
-
-      token_valid_1 <= drain_issue;
-      token_kind_1  <= issue_kind;
-      token_lane_1  <= drain_row[2:0];
-      token_high_1  <= drain_word[11];
-      token_last_1  <= drain_issue_last;
-      token_valid_2 <= token_valid_1;
-      token_kind_2  <= token_kind_1;
-      token_lane_2  <= token_lane_1;
-      token_high_2  <= token_high_1;
-      token_last_2  <= token_last_1;
-      token_valid_3 <= token_valid_2;
-      token_kind_3  <= token_kind_2;
-      token_last_3  <= token_last_2;
-      token_byte_3  <= drain_read_word[8*token_lane_2 +: 8];
-
-      if (token_valid_3) begin
-        queue_entry[queue_tail] <= {token_last_3, queue_byte};
-        queue_tail              <= queue_tail + 2'd1;
-      end
-
-      if (drain_pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-
-      queue_count <= queue_count + {2'd0, token_valid_3} - {2'd0, drain_pop};
     end
   end
 
-  assign drain_valid = queue_count != 3'd0;
+  assign token_kind_1_next = drain_issue ? issue_kind : token_kind_1;
+  assign token_lane_1_next = drain_issue ? drain_row[2:0] : token_lane_1;
+  assign token_high_1_next = drain_issue ? drain_word[11] : token_high_1;
+  assign token_last_1_next = drain_issue ? drain_issue_last : token_last_1;
 
-  // The CRC resets to a nonzero value, so it stays on the free-running clock
-  // where the reset is seen at every edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        issue_clk;
+  logic        issue_enable;
+  logic [33:0] issue_state;
+  logic [33:0] issue_next;
+
+  assign issue_enable = drain_start | drain_issue | ~rst_n;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_crc <= 16'hFFFF;
-    end else if (token_valid_3) begin
+      drain_row    <= '0;
+      drain_column <= '0;
+      drain_word   <= '0;
+      token_kind_1 <= TOKEN_DATA;
+      token_lane_1 <= '0;
+      token_high_1 <= 1'b0;
+      token_last_1 <= 1'b0;
+    end else begin
+      drain_row    <= drain_row_next;
+      drain_column <= drain_column_next;
+      drain_word   <= drain_word_next;
+      token_kind_1 <= token_kind_1_next;
+      token_lane_1 <= token_lane_1_next;
+      token_high_1 <= token_high_1_next;
+      token_last_1 <= token_last_1_next;
+    end
+  end
+
+  // A start after reset loads the zeros that the address already holds, so
+  // the drain leaving idle also counts as use.
+  assign issue_state = {drain_row, drain_column, drain_word, token_kind_1, token_lane_1,
+                        token_high_1, token_last_1};
+  assign issue_next  = {drain_row_next, drain_column_next, drain_word_next, token_kind_1_next,
+                        token_lane_1_next, token_high_1_next, token_last_1_next};
+
+  issue_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (issue_next != issue_state) |-> issue_enable);
+  issue_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && issue_enable |-> (issue_next != issue_state
+                      || (drain_phase == DRAIN_IDLE && drain_phase_next != DRAIN_IDLE)));
+
+  // Later token stages and queue pointers
+  logic         token_valid_1_next;
+  logic         token_valid_2_next;
+  logic         token_valid_3_next;
+  token_kind_t  token_kind_2_next;
+  token_kind_t  token_kind_3_next;
+  logic [2:0]   token_lane_2_next;
+  logic         token_high_2_next;
+  logic         token_last_2_next;
+  logic         token_last_3_next;
+  logic [7:0]   token_byte_3_next;
+  logic [2:0]   drain_pending_next;
+  logic [1:0]   queue_head_next;
+  logic [2:0]   queue_count_next;
+
+  assign token_valid_1_next = drain_issue;
+  assign token_valid_2_next = token_valid_1;
+  assign token_valid_3_next = token_valid_2;
+  assign token_kind_2_next  = token_valid_1 ? token_kind_1 : token_kind_2;
+  assign token_lane_2_next  = token_valid_1 ? token_lane_1 : token_lane_2;
+  assign token_high_2_next  = token_valid_1 ? token_high_1 : token_high_2;
+  assign token_last_2_next  = token_valid_1 ? token_last_1 : token_last_2;
+  assign token_kind_3_next  = token_valid_2 ? token_kind_2 : token_kind_3;
+  assign token_last_3_next  = token_valid_2 ? token_last_2 : token_last_3;
+  assign token_byte_3_next  = token_valid_2 ? drain_read_word[8*token_lane_2 +: 8] : token_byte_3;
+  assign drain_pending_next = drain_pending + {2'd0, drain_issue} - {2'd0, drain_pop};
+  assign queue_head_next    = drain_pop ? queue_head + 2'd1 : queue_head;
+  assign queue_count_next   = queue_count + {2'd0, token_valid_3} - {2'd0, drain_pop};
+
+  logic        token_clk;
+  logic        token_enable;
+  logic [28:0] token_state;
+  logic [28:0] token_next;
+
+  assign token_enable = drain_issue | token_valid_1 | token_valid_2 | token_valid_3 | drain_pop | ~rst_n;
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (token_enable),
+    .test_enable (scan_en),
+    .gclk        (token_clk)
+  );
+
+  always_ff @(posedge token_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid_1 <= 1'b0;
+      token_valid_2 <= 1'b0;
+      token_valid_3 <= 1'b0;
+      token_kind_2  <= TOKEN_DATA;
+      token_kind_3  <= TOKEN_DATA;
+      token_lane_2  <= '0;
+      token_high_2  <= 1'b0;
+      token_last_2  <= 1'b0;
+      token_last_3  <= 1'b0;
+      token_byte_3  <= '0;
+      drain_pending <= '0;
+      queue_head    <= '0;
+      queue_count   <= '0;
+    end else begin
+      token_valid_1 <= token_valid_1_next;
+      token_valid_2 <= token_valid_2_next;
+      token_valid_3 <= token_valid_3_next;
+      token_kind_2  <= token_kind_2_next;
+      token_kind_3  <= token_kind_3_next;
+      token_lane_2  <= token_lane_2_next;
+      token_high_2  <= token_high_2_next;
+      token_last_2  <= token_last_2_next;
+      token_last_3  <= token_last_3_next;
+      token_byte_3  <= token_byte_3_next;
+      drain_pending <= drain_pending_next;
+      queue_head    <= queue_head_next;
+      queue_count   <= queue_count_next;
+    end
+  end
+
+  assign token_state = {token_valid_1, token_valid_2, token_valid_3, token_kind_2, token_kind_3,
+                        token_lane_2, token_high_2, token_last_2, token_last_3, token_byte_3,
+                        drain_pending, queue_head, queue_count};
+  assign token_next  = {token_valid_1_next, token_valid_2_next, token_valid_3_next,
+                        token_kind_2_next, token_kind_3_next, token_lane_2_next,
+                        token_high_2_next, token_last_2_next, token_last_3_next,
+                        token_byte_3_next, drain_pending_next, queue_head_next,
+                        queue_count_next};
+
+  token_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (token_next != token_state) |-> token_enable);
+  token_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && token_enable |-> (token_next != token_state));
+
+  // Queue entries and row CRC
+  logic [8:0]   queue_entry_next [4];
+  logic [1:0]   queue_tail_next;
+  logic [15:0]  row_crc_next;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      queue_entry_next[entry] = queue_entry[entry];
+    end
+    queue_tail_next = queue_tail;
+    row_crc_next    = row_crc;
+    if (token_valid_3) begin
+      queue_entry_next[queue_tail] = {token_last_3, queue_byte};
+      queue_tail_next              = queue_tail + 2'd1;
       unique case (token_kind_3)
-        TOKEN_DATA:    row_crc <= crc_step(row_crc, token_byte_3);
-        TOKEN_CRC_LOW: row_crc <= 16'hFFFF;
-        default:       row_crc <= row_crc;
+        TOKEN_DATA:    row_crc_next = crc_step(row_crc, token_byte_3);
+        TOKEN_CRC_LOW: row_crc_next = 16'hFFFF;
+        default:       row_crc_next = row_crc;
       endcase
     end
   end
 
-  assign drain_data = queue_entry[queue_head][7:0];
-  assign drain_last = queue_entry[queue_head][8];
+  logic        queue_clk;
+  logic        queue_enable;
+  logic [53:0] queue_state;
+  logic [53:0] queue_next;
+
+  assign queue_enable = token_valid_3 | ~rst_n;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        queue_entry[entry] <= '0;
+      end
+      queue_tail <= '0;
+      row_crc    <= 16'hFFFF;
+    end else begin
+      for (int entry = 0; entry < 4; entry++) begin
+        queue_entry[entry] <= queue_entry_next[entry];
+      end
+      queue_tail <= queue_tail_next;
+      row_crc    <= row_crc_next;
+    end
+  end
+
+  assign queue_state = {queue_entry[0], queue_entry[1], queue_entry[2], queue_entry[3], queue_tail,
+                        row_crc};
+  assign queue_next  = {queue_entry_next[0], queue_entry_next[1], queue_entry_next[2],
+                        queue_entry_next[3], queue_tail_next, row_crc_next};
+
+  queue_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (queue_next != queue_state) |-> queue_enable);
+  queue_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && queue_enable |-> (queue_next != queue_state));
+
+  assign drain_valid = queue_count != 3'd0;
+  assign drain_data  = queue_entry[queue_head][7:0];
+  assign drain_last  = queue_entry[queue_head][8];
 
   // --------------------------------------------------------------------------
   // Buffer state and counters
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  buffer_state_t buffer_state_next   [2];
+  logic [6:0]    buffer_columns_next [2];
+  logic [1:0]    buffer_parity_next  [2];
+  logic [1:0]    buffer_rates_next   [2];
+  logic [7:0]    buffer_number_next  [2];
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      buffer_state_next[f]   = buffer_state[f];
+      buffer_columns_next[f] = buffer_columns[f];
+      buffer_parity_next[f]  = buffer_parity[f];
+      buffer_rates_next[f]   = buffer_rates[f];
+      buffer_number_next[f]  = buffer_number[f];
+
+      if (kind_byte && pusi && new_found && new_target == f[0]) begin
+        buffer_columns_next[f] = packet_columns;
+        buffer_parity_next[f]  = packet_parity;
+        buffer_rates_next[f]   = packet_rates;
+      end
+
+      if (commit_new && new_buffer == f[0]) begin
+        buffer_state_next[f] = BUFFER_FILL;
+      end else if (commit_new && saved_open && saved_buffer == f[0]) begin
+        buffer_state_next[f] = BUFFER_FREE;
+      end else if (fill_lost && saved_buffer == f[0]) begin
+        buffer_state_next[f] = BUFFER_FREE;
+      end else if (commit_complete && fill_buffer == f[0]) begin
+        buffer_state_next[f] = BUFFER_ENCODE;
+      end else if (encode_finish && encode_buffer == f[0]) begin
+        buffer_state_next[f]  = BUFFER_DRAIN;
+        buffer_number_next[f] = frames_done;
+      end else if (drain_finish && drain_buffer == f[0]) begin
+        buffer_state_next[f] = BUFFER_FREE;
+      end
+    end
+  end
+
+  // Record clock
+  logic        record_clk;
+  logic        record_enable;
+  logic [41:0] record_state;
+  logic [41:0] record_next;
+
+  assign record_enable = (kind_byte & pusi & new_found) | commit_new | fill_lost | commit_complete
+                         | encode_finish | drain_finish | ~rst_n;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int f = 0; f < 2; f++) begin
         buffer_state[f]   <= BUFFER_FREE;
@@ -699,42 +1123,95 @@ module frame_builder #(
         buffer_parity[f]  <= '0;
         buffer_rates[f]   <= '0;
         buffer_number[f]  <= '0;
-        encode_count[f]   <= '0;
       end
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        buffer_state[f]   <= buffer_state_next[f];
+        buffer_columns[f] <= buffer_columns_next[f];
+        buffer_parity[f]  <= buffer_parity_next[f];
+        buffer_rates[f]   <= buffer_rates_next[f];
+        buffer_number[f]  <= buffer_number_next[f];
+      end
+    end
+  end
+
+  // A PUSI packet may bring the settings that its buffer already holds, and
+  // a restart in the filling buffer leaves its state, so the check also
+  // accepts a new frame being announced or a packet closing.
+  assign record_state = {buffer_state[0], buffer_columns[0], buffer_parity[0], buffer_rates[0],
+                         buffer_number[0], buffer_state[1], buffer_columns[1], buffer_parity[1],
+                         buffer_rates[1], buffer_number[1]};
+  assign record_next  = {buffer_state_next[0], buffer_columns_next[0], buffer_parity_next[0],
+                         buffer_rates_next[0], buffer_number_next[0], buffer_state_next[1],
+                         buffer_columns_next[1], buffer_parity_next[1], buffer_rates_next[1],
+                         buffer_number_next[1]};
+
+  record_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (record_next != record_state) |-> record_enable);
+  record_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && record_enable |-> (record_next != record_state
+                       || (packet_kind != PACKET_NEW && packet_kind_next == PACKET_NEW)
+                       || (packet_open && !packet_open_next)));
+
+  // Encoding time per buffer
+  // The count only matters from the frame's last payload write up to the
+  // end of its encoding, so it stops outside that span. It resets to its
+  // saturated value, so that every load is a change.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_count
+    logic        count_clk;
+    logic        count_enable;
+    logic        count_load;
+    logic        count_running;
+    logic [15:0] count;
+    logic [15:0] count_next;
+
+    assign count_load    = fill_req_valid && fill_req_last && fill_req_buffer == 1'(buffer);
+    assign count_running = buffer_state[buffer] == BUFFER_ENCODE
+                           || (buffer_state[buffer] == BUFFER_FILL && fill_complete
+                               && fill_buffer == 1'(buffer));
+
+    always_comb begin
+      count_next = count;
+      if (count_load) begin
+        count_next = '0;
+      end else if (count_running && count != 16'hFFFF) begin
+        count_next = count + 16'd1;
+      end
+    end
+
+    assign count_enable = count_load || (count_running && count != 16'hFFFF) || !rst_n;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 16'hFFFF;
+      end else begin
+        count <= count_next;
+      end
+    end
+
+    assign encode_count[buffer] = count;
+
+    count_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+      (count_next != count) |-> count_enable);
+    count_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n && count_enable |-> (count_next != count));
+  end
+
+  // The event pulses last one cycle, so they stay on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ev_dropped <= 1'b0;
       ev_aborted <= 1'b0;
     end else begin
       ev_dropped <= commit_drop;
       ev_aborted <= (commit_new && saved_open) || fill_lost;
-
-      for (int f = 0; f < 2; f++) begin
-        if (kind_byte && pusi && new_found && new_target == f[0]) begin
-          buffer_columns[f] <= packet_columns;
-          buffer_parity[f]  <= packet_parity;
-          buffer_rates[f]   <= packet_rates;
-        end
-
-        if (commit_new && new_buffer == f[0]) begin
-          buffer_state[f] <= BUFFER_FILL;
-        end else if (commit_new && saved_open && saved_buffer == f[0]) begin
-          buffer_state[f] <= BUFFER_FREE;
-        end else if (fill_lost && saved_buffer == f[0]) begin
-          buffer_state[f] <= BUFFER_FREE;
-        end else if (commit_complete && fill_buffer == f[0]) begin
-          buffer_state[f] <= BUFFER_ENCODE;
-        end else if (encode_finish && encode_buffer == f[0]) begin
-          buffer_state[f]  <= BUFFER_DRAIN;
-          buffer_number[f] <= frames_done;
-        end else if (drain_finish && drain_buffer == f[0]) begin
-          buffer_state[f] <= BUFFER_FREE;
-        end
-
-        if (fill_req_valid && fill_req_last && fill_req_buffer == f[0]) begin
-          encode_count[f] <= 16'd0;
-        end else if (encode_count[f] != 16'hFFFF) begin
-          encode_count[f] <= encode_count[f] + 16'd1;
-        end
-      end
     end
   end
 
