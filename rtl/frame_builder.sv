@@ -1269,6 +1269,11 @@ module frame_builder #(
         store_bm[macro][8*lane +: 8] = {8{byte_mask[lane]}};
       end
     end
+
+    // An enabled access must read or write, but never both. An access with
+    // neither leaves the read register at its last word.
+    store_access : assert property (@(posedge clk) disable iff (!rst_n)
+      store_men[macro] |-> (store_wen[macro] != store_ren[macro]));
   end
 
   // --------------------------------------------------------------------------
