@@ -573,6 +573,7 @@ module mhpp_core (
   memory_bist u_bist (
     .clk            (clk),
     .rst_n          (control_rst_n),
+    .scan_en        (scan_en),
     .start          (bist_start),
     .running        (bist_running),
     .failed         (bist_failed),
