@@ -544,6 +544,7 @@ module mhpp_core (
     .clk             (clk),
     .rst_n           (control_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .spi_sclk        (spi_sclk_muxed),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),

@@ -5,6 +5,7 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [6:0]  read_address,
   input  logic        read_toggle,
@@ -84,16 +85,6 @@ module register_file (
     .q     (write_toggle_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_toggle_seen  <= 1'b0;
-      write_toggle_seen <= 1'b0;
-    end else begin
-      read_toggle_seen  <= read_toggle_sync;
-      write_toggle_seen <= write_toggle_sync;
-    end
-  end
-
   assign read_request  = read_toggle_sync ^ read_toggle_seen;
   assign write_request = write_toggle_sync ^ write_toggle_seen;
 
@@ -103,38 +94,66 @@ module register_file (
   // The serial side holds address and write word unchanged for at least
   // eight bit times after its toggle, far longer than the synchronizer.
   logic [6:0] read_address_held;
+  logic [6:0] read_address_next;
   logic       read_load;
   logic [6:0] write_address;
+  logic [6:0] write_address_next;
   logic [7:0] write_data;
+  logic [7:0] write_data_next;
   logic       write_strobe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_address_next  = read_request  ? read_address      : read_address_held;
+  assign write_address_next = write_request ? write_word[14:8]  : write_address;
+  assign write_data_next    = write_request ? write_word[7:0]   : write_data;
+
+  // Transfer clock, open from a synchronized toggle to the load it causes
+  logic transfer_enable;
+  logic transfer_clk;
+
+  assign transfer_enable = read_request | write_request | read_load | write_strobe | ~rst_n;
+
+  clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (transfer_enable),
+    .test_enable (scan_en),
+    .gclk        (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_toggle_seen  <= 1'b0;
+      write_toggle_seen <= 1'b0;
       read_address_held <= 7'd0;
       read_load         <= 1'b0;
       write_address     <= 7'd0;
       write_data        <= 8'd0;
       write_strobe      <= 1'b0;
     end else begin
-      read_load    <= read_request;
-      write_strobe <= write_request;
-      if (read_request) begin
-        read_address_held <= read_address;
-      end
-      if (write_request) begin
-        write_address <= write_word[14:8];
-        write_data    <= write_word[7:0];
-      end
+      read_toggle_seen  <= read_toggle_sync;
+      write_toggle_seen <= write_toggle_sync;
+      read_address_held <= read_address_next;
+      read_load         <= read_request;
+      write_address     <= write_address_next;
+      write_data        <= write_data_next;
+      write_strobe      <= write_request;
     end
   end
 
   // --------------------------------------------------------------------------
   // Configuration registers
   // --------------------------------------------------------------------------
-  logic [2:0] soft_resets;
-  logic       irq_active_low;
-  logic [7:0] irq_mask;
-  logic [6:0] columns_written;
+  logic [2:0]  soft_resets;
+  logic [2:0]  soft_resets_next;
+  logic        irq_active_low;
+  logic        irq_active_low_next;
+  logic [7:0]  irq_mask;
+  logic [7:0]  irq_mask_next;
+  logic [6:0]  columns_written;
+  logic [6:0]  cfg_columns_next;
+  logic [1:0]  cfg_parity_next;
+  logic [1:0]  cfg_rates_next;
+  logic [15:0] cfg_slot_map_next;
+  logic        bist_start_next;
 
   always_comb begin
     if (write_data == 8'd0) begin
@@ -146,7 +165,51 @@ module register_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    soft_resets_next    = soft_resets;
+    irq_active_low_next = irq_active_low;
+    cfg_columns_next    = cfg_columns;
+    cfg_parity_next     = cfg_parity;
+    cfg_rates_next      = cfg_rates;
+    cfg_slot_map_next   = cfg_slot_map;
+    irq_mask_next       = irq_mask;
+    bist_start_next     = 1'b0;
+    if (write_strobe) begin
+      case (write_address)
+        ADDR_CONTROL: begin
+          soft_resets_next    = write_data[2:0];
+          bist_start_next     = write_data[3];
+          irq_active_low_next = write_data[4];
+        end
+        ADDR_COLUMNS:     cfg_columns_next        = columns_written;
+        ADDR_PARITY:      cfg_parity_next         = write_data[1:0];
+        ADDR_RATES:       cfg_rates_next          = write_data[1:0];
+        ADDR_SLOT_MAP_LO: cfg_slot_map_next[7:0]  = write_data;
+        ADDR_SLOT_MAP_HI: cfg_slot_map_next[15:8] = write_data;
+        ADDR_IRQ_MASK:    irq_mask_next           = write_data;
+        default: ;
+      endcase
+    end
+  end
+
+  // Configuration clock, open for a write of a read-write register and for
+  // the cycle after BIST start, which clears the start pulse
+  logic config_write;
+  logic config_enable;
+  logic config_clk;
+
+  assign config_write  = write_strobe && ((write_address >= ADDR_CONTROL && write_address <= ADDR_SLOT_MAP_HI)
+                                          || write_address == ADDR_IRQ_MASK);
+  assign config_enable = config_write | bist_start | ~rst_n;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_resets    <= 3'd0;
       irq_active_low <= 1'b0;
@@ -157,23 +220,14 @@ module register_file (
       irq_mask       <= 8'd0;
       bist_start     <= 1'b0;
     end else begin
-      bist_start <= 1'b0;
-      if (write_strobe) begin
-        case (write_address)
-          ADDR_CONTROL: begin
-            soft_resets    <= write_data[2:0];
-            bist_start     <= write_data[3];
-            irq_active_low <= write_data[4];
-          end
-          ADDR_COLUMNS:     cfg_columns        <= columns_written;
-          ADDR_PARITY:      cfg_parity         <= write_data[1:0];
-          ADDR_RATES:       cfg_rates          <= write_data[1:0];
-          ADDR_SLOT_MAP_LO: cfg_slot_map[7:0]  <= write_data;
-          ADDR_SLOT_MAP_HI: cfg_slot_map[15:8] <= write_data;
-          ADDR_IRQ_MASK:    irq_mask           <= write_data;
-          default: ;
-        endcase
-      end
+      soft_resets    <= soft_resets_next;
+      irq_active_low <= irq_active_low_next;
+      cfg_columns    <= cfg_columns_next;
+      cfg_parity     <= cfg_parity_next;
+      cfg_rates      <= cfg_rates_next;
+      cfg_slot_map   <= cfg_slot_map_next;
+      irq_mask       <= irq_mask_next;
+      bist_start     <= bist_start_next;
     end
   end
 
@@ -184,7 +238,8 @@ module register_file (
   // --------------------------------------------------------------------------
   // Events, interrupt and status pin
   // --------------------------------------------------------------------------
-  // An event arriving in the cycle of its clearing write stays set.
+  // An event arriving in the cycle of its clearing write stays set. These
+  // registers follow hardware on any cycle, so they stay on the free clock.
   logic [7:0] events;
   logic [7:0] events_clear;
 
@@ -208,6 +263,7 @@ module register_file (
   // Loaded once per read transfer and then left alone until the serial side
   // picks it up at bit 16.
   logic [7:0] read_value;
+  logic [7:0] read_data_next;
 
   always_comb begin
     case (read_address_held)
@@ -234,12 +290,62 @@ module register_file (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_data_next = read_load ? read_value : read_data;
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 8'd0;
-    end else if (read_load) begin
-      read_data <= read_value;
+    end else begin
+      read_data <= read_data_next;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate checks
+  // --------------------------------------------------------------------------
+  // Each gate must be open whenever a register behind it would take a new
+  // value, and open only when one does or a read-write register is written.
+  // A gated clock pulses only with its enable or scan enable.
+  // The open checks also sample the reset, because disable iff acts on the
+  // current reset while the enable was sampled with the reset still low.
+  logic [33:0] transfer_now;
+  logic [33:0] transfer_after;
+  logic [39:0] config_now;
+  logic [39:0] config_after;
+  logic        register_written;
+
+  assign transfer_now   = {read_toggle_seen, write_toggle_seen, read_address_held, read_load,
+                           write_address, write_data, write_strobe, read_data};
+  assign transfer_after = {read_toggle_sync, write_toggle_sync, read_address_next, read_request,
+                           write_address_next, write_data_next, write_request, read_data_next};
+
+  assign config_now     = {soft_resets, irq_active_low, cfg_columns, cfg_parity, cfg_rates,
+                           cfg_slot_map, irq_mask, bist_start};
+  assign config_after   = {soft_resets_next, irq_active_low_next, cfg_columns_next, cfg_parity_next,
+                           cfg_rates_next, cfg_slot_map_next, irq_mask_next, bist_start_next};
+
+  assign register_written = write_strobe && (write_address == ADDR_CONTROL  || write_address == ADDR_COLUMNS ||
+                                             write_address == ADDR_PARITY   || write_address == ADDR_RATES   ||
+                                             write_address == ADDR_SLOT_MAP_LO ||
+                                             write_address == ADDR_SLOT_MAP_HI ||
+                                             write_address == ADDR_IRQ_MASK);
+
+  transfer_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (transfer_after != transfer_now) |-> transfer_enable);
+
+  transfer_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && transfer_enable |-> (transfer_after != transfer_now));
+
+  config_gate_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    (config_after != config_now) |-> config_enable);
+
+  config_gate_used : assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && config_enable |-> (config_after != config_now) || register_written);
+
+  transfer_clock_shut : assert property (@(posedge transfer_clk) disable iff (!rst_n)
+    transfer_enable || scan_en);
+
+  config_clock_shut : assert property (@(posedge config_clk) disable iff (!rst_n)
+    config_enable || scan_en);
 
 endmodule

@@ -6,6 +6,7 @@ module spi_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -78,6 +79,7 @@ module spi_port (
   register_file u_registers (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .read_address    (read_address),
     .read_toggle     (read_toggle),
     .read_data       (read_data),
