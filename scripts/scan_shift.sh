@@ -78,9 +78,10 @@ netlist_of() {
   local level=$1
   local netlist=$SCAN/$STAGE/$level.v
   local def
+  local target
   case $STAGE in
-    placed) def=$BUILD/$level/placed.def ;;
-    final) def=$BUILD/$level/final.def ;;
+    placed) def=$BUILD/$level/placed.def; target=place-$level ;;
+    final) def=$BUILD/$level/final.def; target=final-$level ;;
     signoff)
       netlist=${SIGNOFF_OUT:-$BUILD/signoff}/$level/layout/final.v
       [ -f "$netlist" ] || cannot_run "$netlist is missing: run the sign-off command on $level first"
@@ -88,7 +89,7 @@ netlist_of() {
       return
       ;;
   esac
-  [ -f "$def" ] || cannot_run "$def is missing: run make $STAGE-$level first"
+  [ -f "$def" ] || cannot_run "$def is missing: run make $target first"
   local lefs=$LEFS
   if [ "$level" = herschelite ]; then
     [ -f "$BLOCK_LEF" ] || cannot_run "$BLOCK_LEF is missing: run make views-tx_model first"
