@@ -18,7 +18,8 @@ import off_chain_list
 # Control registers are the flops whose value, if it ever reached a reset,
 # would clear chains while they shift. Each pattern must match exactly the
 # count given, so that a renamed register stops the check rather than
-# dropping out of the pattern.
+# dropping out of the pattern. Located registers are only reported with
+# their chain and position, under the same rule.
 LEVELS = {
     "herschelite": {
         "chains": 8,
@@ -33,6 +34,9 @@ LEVELS = {
             ("BIST start of the partition", "*u_bist[./]tx_bist_start$*", 1),
             ("reset requests", "*u_clock_reset[./]*_request$*", 4),
         ],
+        "located": [
+            ("CONTROL IRQ_ACTIVE_LOW", "*u_registers[./]irq_active_low$*", 1),
+        ],
     },
     "tx_model": {
         "chains": 2,
@@ -41,6 +45,7 @@ LEVELS = {
         "scan_enable": "scan_en",
         "block": None,
         "control": [],
+        "located": [],
     },
 }
 
@@ -595,6 +600,20 @@ def main():
                 continue
             chain, position = chained[flop]
             control.append((flop, chain, position))
+            report.append(f"     {label}: {flop}, chain {chain} position {position}")
+
+    # Other registers whose place on the chains is reported
+    for label, pattern, count in profile["located"]:
+        found = sorted(name for name, (master, _) in netlist.instances.items()
+                       if SCAN_FLOP.match(master) and fnmatch.fnmatchcase(name, pattern))
+        if len(found) != count:
+            print(f"scan_chains: {len(found)} scan flops match '{pattern}' ({label}), {count} expected")
+            return 2
+        for flop in found:
+            if flop not in chained:
+                line(False, f"{label}: {flop} is on no traced chain")
+                continue
+            chain, position = chained[flop]
             report.append(f"     {label}: {flop}, chain {chain} position {position}")
 
     # Files for the testbench
