@@ -178,10 +178,13 @@ if {$constraint_mode eq "flow"} {
 
   # With scan_en free, the chain tails in the TS and SPI domains reach the
   # output pins through the scan-out muxes. Those paths exist only in shift,
-  # where every domain runs on clk, so the layout flow leaves them out of
-  # its setup repair.
+  # where every domain runs on clk and the shift constraints time them, so
+  # the layout flow leaves them out of its setup and hold repair. The clocks
+  # have no common period, so a hold check here asks for the forwarded
+  # clock's whole delay to its pin, which the repair paid with delay cells
+  # on the functional output path.
   foreach other {ts_main_clk ts_ens_clk spi_sclk} {
-    set_false_path -setup -from [get_clocks $other] -to [get_clocks ts_out_clk]
+    set_false_path -from [get_clocks $other] -to [get_clocks ts_out_clk]
   }
 }
 
