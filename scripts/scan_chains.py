@@ -18,7 +18,8 @@ import off_chain_list
 # Control registers are the flops whose value, if it ever reached a reset,
 # would clear chains while they shift. Each pattern must match exactly the
 # count given, so that a renamed register stops the check rather than
-# dropping out of the pattern.
+# dropping out of the pattern. Located registers are only reported with
+# their chain and position.
 LEVELS = {
     "herschelite": {
         "chains": 8,
@@ -33,6 +34,9 @@ LEVELS = {
             ("BIST start of the partition", "*u_bist[./]tx_bist_start$*", 1),
             ("reset requests", "*u_clock_reset[./]*_request$*", 4),
         ],
+        "located": [
+            ("CONTROL IRQ_ACTIVE_LOW", "*u_registers[./]irq_active_low$*"),
+        ],
     },
     "tx_model": {
         "chains": 2,
@@ -41,6 +45,7 @@ LEVELS = {
         "scan_enable": "scan_en",
         "block": None,
         "control": [],
+        "located": [],
     },
 }
 
@@ -596,6 +601,19 @@ def main():
             chain, position = chained[flop]
             control.append((flop, chain, position))
             report.append(f"     {label}: {flop}, chain {chain} position {position}")
+
+    # Other registers whose place on the chains is reported. A netlist that
+    # keeps one off the chains, as revision 0x11's spare flop is, gets a note,
+    # and the full-scan line above judges it.
+    for label, pattern in profile["located"]:
+        found = sorted(name for name, (master, _) in netlist.instances.items()
+                       if SCAN_FLOP.match(master) and fnmatch.fnmatchcase(name, pattern))
+        placed = [flop for flop in found if flop in chained]
+        for flop in placed:
+            chain, position = chained[flop]
+            report.append(f"     {label}: {flop}, chain {chain} position {position}")
+        if not placed:
+            report.append(f"NOTE {label}: no scan flop on the chains matches '{pattern}'")
 
     # Files for the testbench
     lengths = [expected[chain] for chain in range(profile["chains"])]
