@@ -89,13 +89,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set eastward [expr {!$eastward}]
   }
 
-  # A synchronizer's first stage must not end a chain.
-  foreach pattern [expr {[info exists ::scan_not_last] ? $::scan_not_last : {}}] {
-    set last [lindex $order end]
-    if {[string match $pattern [$last getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 $last]
+  # A barred flop must not end a chain, such as a synchronizer's first
+  # stage, so the last flop that no pattern names is moved to the end.
+  set barred [expr {[info exists ::scan_not_last] ? $::scan_not_last : {}}]
+  for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+    set name [[lindex $order $tail] getName]
+    set hit 0
+    foreach pattern $barred {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    if {!$hit} {
+      break
     }
   }
+  if {$tail < 0} {
+    utl::error FLW 915 "Scan chain $chain holds no flop that may end it."
+  }
+  set last [lindex $order $tail]
+  set order [lreplace $order $tail $tail]
+  lappend order $last
 
   # --------------------------------------------------------------------------
   # Links

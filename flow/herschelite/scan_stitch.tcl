@@ -22,7 +22,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend ::scan_chains $spec
 }
-set ::scan_not_last {*stage1*}
+# A chain may not end on a synchronizer's first stage, nor on an output
+# register, whose pad's scan-out mux would then take it on both inputs.
+set ::scan_not_last {*stage1* *ts_out_data*}
 set ::scan_strip    40
 source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl
 
