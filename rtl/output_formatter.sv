@@ -43,30 +43,22 @@ module output_formatter (
   localparam logic [1:0] KIND_PASS = 2'd0;
   localparam logic [1:0] KIND_MHE  = 2'd2;
 
-  // ==========================================================================
-  // Unit clock gate
-  // ==========================================================================
-  logic       unit_clk;
-  logic       active;
-  logic       stage_full;
-  logic       mirror_last;
-
-  clock_gate u_unit_gate (
-    .clk         (clk),
-    .enable      (active | dec_valid | stage_full | ts_out_valid | mirror_valid | release_sent | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (unit_clk)
-  );
+  // Every gate below also opens while reset is asserted, so that the
+  // registers behind it are cleared when reset is held from power-up
+  // without an edge. The checks on the gated clocks therefore accept the
+  // edge that releases reset, at which the gate is still open.
 
   // ==========================================================================
   // Packet in progress
   // ==========================================================================
+  logic       active;
   logic [1:0] kind;
   logic [7:0] position;
   logic       packet_frame;
   logic       packet_field;
   logic       packet_mirror;
   logic       packet_last;
+  logic       stage_full;
   logic       start;
   logic       source_ready;
   logic       stage;
@@ -108,7 +100,53 @@ module output_formatter (
     endcase
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  logic       active_next;
+  logic [1:0] kind_next;
+  logic [7:0] position_next;
+  logic       packet_frame_next;
+  logic       packet_field_next;
+  logic       packet_mirror_next;
+  logic       packet_last_next;
+
+  always_comb begin
+    active_next        = active;
+    kind_next          = kind;
+    position_next      = position;
+    packet_frame_next  = packet_frame;
+    packet_field_next  = packet_field;
+    packet_mirror_next = packet_mirror;
+    packet_last_next   = packet_last;
+    if (start) begin
+      active_next        = 1'b1;
+      kind_next          = dec_kind;
+      position_next      = 8'd0;
+      packet_frame_next  = dec_frame_start;
+      packet_field_next  = dec_field_start;
+      packet_mirror_next = dec_mirror;
+      packet_last_next   = dec_last;
+    end else if (stage) begin
+      position_next = position + 8'd1;
+      if (position == 8'd187) begin
+        active_next = 1'b0;
+      end
+    end
+  end
+
+  // Packet gate
+  logic packet_clk;
+  logic packet_enable;
+  logic packet_change;
+
+  assign packet_enable = start | stage;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (packet_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       active        <= 1'b0;
       kind          <= KIND_PASS;
@@ -117,21 +155,25 @@ module output_formatter (
       packet_field  <= 1'b0;
       packet_mirror <= 1'b0;
       packet_last   <= 1'b0;
-    end else if (start) begin
-      active        <= 1'b1;
-      kind          <= dec_kind;
-      position      <= 8'd0;
-      packet_frame  <= dec_frame_start;
-      packet_field  <= dec_field_start;
-      packet_mirror <= dec_mirror;
-      packet_last   <= dec_last;
-    end else if (stage) begin
-      position <= position + 8'd1;
-      if (position == 8'd187) begin
-        active <= 1'b0;
-      end
+    end else begin
+      active        <= active_next;
+      kind          <= kind_next;
+      position      <= position_next;
+      packet_frame  <= packet_frame_next;
+      packet_field  <= packet_field_next;
+      packet_mirror <= packet_mirror_next;
+      packet_last   <= packet_last_next;
     end
   end
+
+  assign packet_change = {active_next, kind_next, position_next, packet_frame_next, packet_field_next,
+                          packet_mirror_next, packet_last_next}
+                      != {active, kind, position, packet_frame, packet_field, packet_mirror, packet_last};
+
+  packet_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    packet_change |-> packet_enable);
+  packet_gate_sufficient : assert property (@(posedge packet_clk) disable iff (!rst_n)
+    scan_en || !rst_n || packet_change);
 
   // ==========================================================================
   // Staging register
@@ -145,7 +187,56 @@ module output_formatter (
   logic       stage_end;
   logic       stage_release;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  logic       stage_full_next;
+  logic [7:0] stage_data_next;
+  logic       stage_sync_next;
+  logic       stage_frame_next;
+  logic       stage_mirror_next;
+  logic       stage_mirror_sop_next;
+  logic       stage_mirror_field_next;
+  logic       stage_end_next;
+  logic       stage_release_next;
+
+  always_comb begin
+    stage_full_next         = stage_full;
+    stage_data_next         = stage_data;
+    stage_sync_next         = stage_sync;
+    stage_frame_next        = stage_frame;
+    stage_mirror_next       = stage_mirror;
+    stage_mirror_sop_next   = stage_mirror_sop;
+    stage_mirror_field_next = stage_mirror_field;
+    stage_end_next          = stage_end;
+    stage_release_next      = stage_release;
+    if (stage) begin
+      stage_full_next         = 1'b1;
+      stage_data_next         = next_byte;
+      stage_sync_next         = (position == 8'd0);
+      stage_frame_next        = (position == 8'd0) & packet_frame;
+      stage_mirror_next       = packet_mirror & (position != 8'd0);
+      stage_mirror_sop_next   = (position == 8'd1);
+      stage_mirror_field_next = (position == 8'd1) & packet_field;
+      stage_end_next          = (position == 8'd187);
+      stage_release_next      = (position == 8'd187) & packet_last;
+    end else if (out_phase) begin
+      stage_full_next = 1'b0;
+    end
+  end
+
+  // Staging gate
+  logic stage_clk;
+  logic stage_enable;
+  logic stage_change;
+
+  assign stage_enable = stage | (out_phase & stage_full);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_full         <= 1'b0;
       stage_data         <= 8'd0;
@@ -156,41 +247,92 @@ module output_formatter (
       stage_mirror_field <= 1'b0;
       stage_end          <= 1'b0;
       stage_release      <= 1'b0;
-    end else if (stage) begin
-      stage_full         <= 1'b1;
-      stage_data         <= next_byte;
-      stage_sync         <= (position == 8'd0);
-      stage_frame        <= (position == 8'd0) & packet_frame;
-      stage_mirror       <= packet_mirror & (position != 8'd0);
-      stage_mirror_sop   <= (position == 8'd1);
-      stage_mirror_field <= (position == 8'd1) & packet_field;
-      stage_end          <= (position == 8'd187);
-      stage_release      <= (position == 8'd187) & packet_last;
-    end else if (out_phase) begin
-      stage_full <= 1'b0;
+    end else begin
+      stage_full         <= stage_full_next;
+      stage_data         <= stage_data_next;
+      stage_sync         <= stage_sync_next;
+      stage_frame        <= stage_frame_next;
+      stage_mirror       <= stage_mirror_next;
+      stage_mirror_sop   <= stage_mirror_sop_next;
+      stage_mirror_field <= stage_mirror_field_next;
+      stage_end          <= stage_end_next;
+      stage_release      <= stage_release_next;
     end
   end
+
+  assign stage_change = {stage_full_next, stage_data_next, stage_sync_next, stage_frame_next, stage_mirror_next,
+                         stage_mirror_sop_next, stage_mirror_field_next, stage_end_next, stage_release_next}
+                     != {stage_full, stage_data, stage_sync, stage_frame, stage_mirror,
+                         stage_mirror_sop, stage_mirror_field, stage_end, stage_release};
+
+  stage_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    stage_change |-> stage_enable);
+  stage_gate_sufficient : assert property (@(posedge stage_clk) disable iff (!rst_n)
+    scan_en || !rst_n || stage_change);
 
   // ==========================================================================
   // Output registers
   // ==========================================================================
   // These load only in the cycle after ts_out_clk rises, so the pins change
-  // one core cycle after the forwarded clock edge.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  // one core cycle after the forwarded clock edge. While nothing is staged
+  // and the pins are idle, a load would write the idle values again, so the
+  // gate stays closed.
+  logic [7:0] ts_out_data_next;
+  logic       ts_out_valid_next;
+  logic       ts_out_sync_next;
+  logic       frame_pulse_next;
+
+  always_comb begin
+    ts_out_data_next  = ts_out_data;
+    ts_out_valid_next = ts_out_valid;
+    ts_out_sync_next  = ts_out_sync;
+    frame_pulse_next  = frame_pulse;
+    if (out_phase) begin
+      ts_out_data_next  = stage_full ? stage_data : 8'd0;
+      ts_out_valid_next = stage_full;
+      ts_out_sync_next  = stage_full & stage_sync;
+      frame_pulse_next  = stage_full & stage_frame;
+    end
+  end
+
+  // Output gate
+  logic pins_clk;
+  logic pins_enable;
+  logic pins_change;
+
+  assign pins_enable = out_phase & (stage_full | ts_out_valid);
+
+  clock_gate u_pins_gate (
+    .clk         (clk),
+    .enable      (pins_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (pins_clk)
+  );
+
+  always_ff @(posedge pins_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_out_data  <= 8'd0;
       ts_out_valid <= 1'b0;
       ts_out_sync  <= 1'b0;
       frame_pulse  <= 1'b0;
-    end else if (out_phase) begin
-      ts_out_data  <= stage_full ? stage_data : 8'd0;
-      ts_out_valid <= stage_full;
-      ts_out_sync  <= stage_full & stage_sync;
-      frame_pulse  <= stage_full & stage_frame;
+    end else begin
+      ts_out_data  <= ts_out_data_next;
+      ts_out_valid <= ts_out_valid_next;
+      ts_out_sync  <= ts_out_sync_next;
+      frame_pulse  <= frame_pulse_next;
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  assign pins_change = {ts_out_data_next, ts_out_valid_next, ts_out_sync_next, frame_pulse_next}
+                    != {ts_out_data, ts_out_valid, ts_out_sync, frame_pulse};
+
+  // Two equal bytes in a row leave the pins as they are.
+  pins_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    pins_change |-> pins_enable);
+  pins_gate_sufficient : assert property (@(posedge pins_clk) disable iff (!rst_n)
+    scan_en || !rst_n || pins_change || (stage_full && ts_out_valid));
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_sent <= 1'b0;
     end else begin
@@ -203,12 +345,54 @@ module output_formatter (
   // ==========================================================================
   // The next packet starts before the last byte of the previous one leaves,
   // so up to two mirrored packets can be open at once.
-  logic       mirror_load;
+  logic       mirror_last;
   logic [1:0] mirror_packets;
+  logic       mirror_load;
+  logic       mirror_take;
+
+  logic       mirror_valid_next;
+  logic [7:0] mirror_data_next;
+  logic       mirror_sop_next;
+  logic       mirror_field_start_next;
+  logic       mirror_last_next;
+  logic [1:0] mirror_packets_next;
 
   assign mirror_load = out_phase & stage_full & stage_mirror;
+  assign mirror_take = mirror_valid & mirror_ready;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_comb begin
+    mirror_valid_next       = mirror_valid;
+    mirror_data_next        = mirror_data;
+    mirror_sop_next         = mirror_sop;
+    mirror_field_start_next = mirror_field_start;
+    mirror_last_next        = mirror_last;
+    if (mirror_load) begin
+      mirror_valid_next       = 1'b1;
+      mirror_data_next        = stage_data;
+      mirror_sop_next         = stage_mirror_sop;
+      mirror_field_start_next = stage_mirror_field;
+      mirror_last_next        = stage_end;
+    end else if (mirror_ready) begin
+      mirror_valid_next = 1'b0;
+    end
+    mirror_packets_next = mirror_packets + {1'b0, start & dec_mirror} - {1'b0, mirror_take & mirror_last};
+  end
+
+  // Mirror gate
+  logic mirror_clk;
+  logic mirror_enable;
+  logic mirror_change;
+
+  assign mirror_enable = mirror_load | mirror_take | (start & dec_mirror);
+
+  clock_gate u_mirror_gate (
+    .clk         (clk),
+    .enable      (mirror_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (mirror_clk)
+  );
+
+  always_ff @(posedge mirror_clk or negedge rst_n) begin
     if (!rst_n) begin
       mirror_valid       <= 1'b0;
       mirror_data        <= 8'd0;
@@ -217,20 +401,25 @@ module output_formatter (
       mirror_last        <= 1'b0;
       mirror_packets     <= 2'd0;
     end else begin
-      if (mirror_load) begin
-        mirror_valid       <= 1'b1;
-        mirror_data        <= stage_data;
-        mirror_sop         <= stage_mirror_sop;
-        mirror_field_start <= stage_mirror_field;
-        mirror_last        <= stage_end;
-      end else if (mirror_ready) begin
-        mirror_valid <= 1'b0;
-      end
-
-      mirror_packets <= mirror_packets + {1'b0, start & dec_mirror}
-                                       - {1'b0, mirror_valid & mirror_ready & mirror_last};
+      mirror_valid       <= mirror_valid_next;
+      mirror_data        <= mirror_data_next;
+      mirror_sop         <= mirror_sop_next;
+      mirror_field_start <= mirror_field_start_next;
+      mirror_last        <= mirror_last_next;
+      mirror_packets     <= mirror_packets_next;
     end
   end
+
+  assign mirror_change = {mirror_valid_next, mirror_data_next, mirror_sop_next, mirror_field_start_next,
+                          mirror_last_next, mirror_packets_next}
+                      != {mirror_valid, mirror_data, mirror_sop, mirror_field_start, mirror_last, mirror_packets};
+
+  // A byte equal to the one just taken, or a packet opened as another
+  // closes, leaves the registers as they are.
+  mirror_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    mirror_change |-> mirror_enable);
+  mirror_gate_sufficient : assert property (@(posedge mirror_clk) disable iff (!rst_n)
+    scan_en || !rst_n || mirror_change || mirror_take);
 
   assign mirror_busy = (mirror_packets != 2'd0);
 
