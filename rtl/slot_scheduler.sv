@@ -77,6 +77,11 @@ module slot_scheduler (
 
   assign desc_full = ((alloc_pointer - pop_pointer) == 3'd4);
 
+  // Every gate below except the FIFO's also opens while reset is asserted,
+  // so that the registers behind it are cleared when reset is held from
+  // power-up without an edge. The checks on the gated clocks therefore
+  // accept the edge that releases reset, at which the gate is still open.
+
   // ==========================================================================
   // Write side
   // ==========================================================================
@@ -117,7 +122,82 @@ module slot_scheduler (
 
   assign header_placeholder = ({pid_high, pid_low} == 13'h1FF0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       receiving_next;
+  logic       have_header_next;
+  logic [7:0] byte_count_next;
+  logic [6:0] packet_base_next;
+  logic [1:0] packet_desc_next;
+  logic [4:0] pid_high_next;
+  logic [7:0] pid_low_next;
+  logic [6:0] write_pointer_next;
+  logic [2:0] alloc_pointer_next;
+
+  always_comb begin
+    receiving_next     = receiving;
+    have_header_next   = have_header;
+    byte_count_next    = byte_count;
+    packet_base_next   = packet_base;
+    packet_desc_next   = packet_desc;
+    pid_high_next      = pid_high;
+    pid_low_next       = pid_low;
+    write_pointer_next = write_pointer;
+    alloc_pointer_next = alloc_pointer;
+
+    // Write pointer
+    if (write_byte) begin
+      write_pointer_next = write_base + 7'd1;
+    end else if (lose_byte & ~have_header & ~rx_sop) begin
+      write_pointer_next = packet_base;
+    end else if (drop_header | rewind) begin
+      write_pointer_next = packet_base;
+    end
+
+    // Packet framing
+    if (accept_byte & rx_sop) begin
+      packet_base_next = write_base;
+    end
+    if (accept_byte) begin
+      byte_count_next = write_index + 8'd1;
+    end
+    if (write_byte & (write_index == 8'd1)) begin
+      pid_high_next = rx_data[4:0];
+    end
+    if (write_byte & (write_index == 8'd2)) begin
+      pid_low_next = rx_data;
+    end
+
+    if (lose_byte | drop_header | close_full) begin
+      receiving_next = 1'b0;
+    end else if (accept_byte) begin
+      receiving_next = 1'b1;
+    end else if (cut_packet) begin
+      receiving_next = 1'b0;
+    end
+
+    if (write_byte & (write_index == 8'd4)) begin
+      have_header_next   = 1'b1;
+      packet_desc_next   = alloc_pointer[1:0];
+      alloc_pointer_next = alloc_pointer + 3'd1;
+    end else if ((accept_byte & rx_sop) | lose_byte | close_full | cut_packet) begin
+      have_header_next = 1'b0;
+    end
+  end
+
+  // Receive gate
+  logic receive_clk;
+  logic receive_enable;
+  logic receive_change;
+
+  assign receive_enable = accept_byte | cut_packet;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (receive_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       receiving     <= 1'b0;
       have_header   <= 1'b0;
@@ -129,49 +209,64 @@ module slot_scheduler (
       write_pointer <= 7'd0;
       alloc_pointer <= 3'd0;
     end else begin
-      // Write pointer
-      if (write_byte) begin
-        write_pointer <= write_base + 7'd1;
-      end else if (lose_byte & ~have_header & ~rx_sop) begin
-        write_pointer <= packet_base;
-      end else if (drop_header | rewind) begin
-        write_pointer <= packet_base;
-      end
-
-      // Packet framing
-      if (accept_byte & rx_sop) begin
-        packet_base <= write_base;
-      end
-      if (accept_byte) begin
-        byte_count <= write_index + 8'd1;
-      end
-      if (write_byte & (write_index == 8'd1)) begin
-        pid_high <= rx_data[4:0];
-      end
-      if (write_byte & (write_index == 8'd2)) begin
-        pid_low <= rx_data;
-      end
-
-      if (lose_byte | drop_header | close_full) begin
-        receiving <= 1'b0;
-      end else if (accept_byte) begin
-        receiving <= 1'b1;
-      end else if (cut_packet) begin
-        receiving <= 1'b0;
-      end
-
-      if (write_byte & (write_index == 8'd4)) begin
-        have_header   <= 1'b1;
-        packet_desc   <= alloc_pointer[1:0];
-        alloc_pointer <= alloc_pointer + 3'd1;
-      end else if ((accept_byte & rx_sop) | lose_byte | close_full | cut_packet) begin
-        have_header <= 1'b0;
-      end
+      receiving     <= receiving_next;
+      have_header   <= have_header_next;
+      byte_count    <= byte_count_next;
+      packet_base   <= packet_base_next;
+      packet_desc   <= packet_desc_next;
+      pid_high      <= pid_high_next;
+      pid_low       <= pid_low_next;
+      write_pointer <= write_pointer_next;
+      alloc_pointer <= alloc_pointer_next;
     end
   end
 
+  assign receive_change = {receiving_next, have_header_next, byte_count_next, packet_base_next, packet_desc_next,
+                           pid_high_next, pid_low_next, write_pointer_next, alloc_pointer_next}
+                       != {receiving, have_header, byte_count, packet_base, packet_desc,
+                           pid_high, pid_low, write_pointer, alloc_pointer};
+
+  // A sync byte lost to a full FIFO can leave the framing as it was.
+  receive_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    receive_change |-> receive_enable);
+  receive_gate_sufficient : assert property (@(posedge receive_clk) disable iff (!rst_n)
+    scan_en || !rst_n || receive_change || fifo_full);
+
   // Descriptor fields written by the receiving side
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [3:0] desc_placeholder_next;
+  logic [3:0] desc_mark_next;
+  logic [3:0] desc_closed_next;
+  logic [7:0] desc_length_next [4];
+
+  always_comb begin
+    desc_placeholder_next = desc_placeholder;
+    desc_mark_next        = desc_mark;
+    desc_closed_next      = desc_closed;
+    desc_length_next      = desc_length;
+    if (close_cut | (lose_byte & have_header)) begin
+      desc_closed_next[packet_desc] = 1'b1;
+      desc_length_next[packet_desc] = byte_count;
+    end
+    if (close_full) begin
+      desc_closed_next[packet_desc] = 1'b1;
+      desc_length_next[packet_desc] = 8'd188;
+    end
+    if (write_byte & (write_index == 8'd4)) begin
+      desc_placeholder_next[alloc_pointer[1:0]] = header_placeholder;
+      desc_mark_next[alloc_pointer[1:0]]        = header_placeholder & (rx_data == 8'h01);
+      desc_closed_next[alloc_pointer[1:0]]      = 1'b0;
+    end
+  end
+
+  // Descriptor terms of the decision gate
+  logic decision_clk;
+  logic descriptor_enable;
+  logic descriptor_change;
+
+  assign descriptor_enable = close_cut | (lose_byte & have_header) | close_full
+                           | (write_byte & (write_index == 8'd4));
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_placeholder <= 4'd0;
       desc_mark        <= 4'd0;
@@ -180,39 +275,60 @@ module slot_scheduler (
         desc_length[i] <= 8'd0;
       end
     end else begin
-      if (close_cut | (lose_byte & have_header)) begin
-        desc_closed[packet_desc]  <= 1'b1;
-        desc_length[packet_desc]  <= byte_count;
-      end
-      if (close_full) begin
-        desc_closed[packet_desc]  <= 1'b1;
-        desc_length[packet_desc]  <= 8'd188;
-      end
-      if (write_byte & (write_index == 8'd4)) begin
-        desc_placeholder[alloc_pointer[1:0]] <= header_placeholder;
-        desc_mark[alloc_pointer[1:0]]        <= header_placeholder & (rx_data == 8'h01);
-        desc_closed[alloc_pointer[1:0]]      <= 1'b0;
-      end
+      desc_placeholder <= desc_placeholder_next;
+      desc_mark        <= desc_mark_next;
+      desc_closed      <= desc_closed_next;
+      desc_length      <= desc_length_next;
+    end
+  end
+
+  always_comb begin
+    descriptor_change = {desc_placeholder_next, desc_mark_next, desc_closed_next}
+                     != {desc_placeholder, desc_mark, desc_closed};
+    for (int i = 0; i < 4; i++) begin
+      descriptor_change |= (desc_length_next[i] != desc_length[i]);
     end
   end
 
   // ==========================================================================
   // FIFO storage
   // ==========================================================================
-  logic       fifo_clk;
+  // One gate per bank of sixteen entries, so that a write clocks only its
+  // own bank. The entries have no reset.
   logic [7:0] fifo_data [64];
 
-  clock_gate u_fifo_gate (
-    .clk         (clk),
-    .enable      (write_byte),
-    .test_enable (scan_en),
-    .gclk        (fifo_clk)
-  );
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic       bank_clk;
+    logic       bank_write;
+    logic       bank_change;
+    logic [7:0] entry [16];
 
-  always_ff @(posedge fifo_clk) begin
-    if (write_byte) begin
-      fifo_data[write_base[5:0]] <= rx_data;
+    assign bank_write  = write_byte & (write_base[5:4] == 2'(bank));
+    assign bank_change = write_byte && write_base[5:4] == 2'(bank) && entry[write_base[3:0]] != rx_data;
+
+    clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (write_byte && write_base[5:4] == 2'(bank)) begin
+        entry[write_base[3:0]] <= rx_data;
+      end
     end
+
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+      assign fifo_data[16 * bank + i] = entry[i];
+    end
+
+    // A byte equal to the entry's old one leaves it as it is, but the write
+    // pointer always moves on.
+    fifo_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+      bank_change |-> bank_write);
+    fifo_gate_sufficient : assert property (@(posedge bank_clk) disable iff (!rst_n)
+      scan_en || !rst_n || bank_change || (write_pointer_next != write_pointer));
   end
 
   // ==========================================================================
@@ -276,99 +392,185 @@ module slot_scheduler (
   assign next_taken  = slot_start ? (slot_mapped & group_ready & ~group_held) : taken;
   assign is_mhe      = next_running & next_taken & (next_packet < 8'd118);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running         <= 1'b0;
-      slot_packet     <= 8'd0;
-      slot_index      <= 4'd0;
-      subframe        <= 3'd0;
-      taken           <= 1'b0;
-      decide_pointer  <= 3'd0;
-      dec_valid       <= 1'b0;
-      dec_kind        <= KIND_PASS;
-      dec_frame_start <= 1'b0;
-      dec_field_start <= 1'b0;
-      dec_mirror      <= 1'b0;
-      dec_last        <= 1'b0;
-      mhe_request     <= 1'b0;
-      mhe_packet      <= 7'd0;
-      ev_no_group     <= 1'b0;
-      ev_mismatch     <= 1'b0;
-      desc_pass       <= 4'd0;
-    end else begin
-      mhe_request <= 1'b0;
-      ev_no_group <= 1'b0;
-      ev_mismatch <= 1'b0;
-      if (dec_valid & dec_ready) begin
-        dec_valid <= 1'b0;
-      end
-      if (decide) begin
-        running         <= next_running;
-        slot_packet     <= next_packet;
-        slot_index      <= next_slot;
-        subframe        <= next_subframe;
-        taken           <= next_taken;
-        decide_pointer  <= decide_pointer + 3'd1;
-        dec_valid       <= 1'b1;
-        dec_kind        <= is_mhe ? KIND_MHE : (is_placeholder ? KIND_NULL : KIND_PASS);
-        dec_frame_start <= slot_start & (next_slot == 4'd0) & (next_subframe == 3'd0);
-        dec_field_start <= slot_start & ~next_slot[0];
-        dec_mirror      <= next_running & ~is_mhe;
-        dec_last        <= is_mhe & (next_packet == 8'd117);
-        mhe_request     <= is_mhe;
-        mhe_packet      <= next_packet[6:0];
-        ev_no_group     <= slot_start & slot_mapped & ~(group_ready & ~group_held);
-        ev_mismatch     <= is_mhe & ~is_placeholder;
-        desc_pass[decide_desc] <= ~is_mhe & ~is_placeholder;
-      end
-    end
-  end
-
-  assign count_running = running;
-
-  // ==========================================================================
-  // Group hand-back
-  // ==========================================================================
-  // A group stays held from the decision of its last packet until that packet
-  // has left, so a frame restart in between cannot take the same group again.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_held    <= 1'b0;
-      group_release <= 1'b0;
-      groups_sent   <= 8'd0;
-    end else begin
-      group_release <= release_sent;
-      if (decide & is_mhe & (next_packet == 8'd117)) begin
-        group_held <= 1'b1;
-      end else if (group_release) begin
-        group_held <= 1'b0;
-      end
-      if (release_sent) begin
-        groups_sent <= groups_sent + 8'd1;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Group pass start
-  // ==========================================================================
   logic accepted;
 
   assign accepted = dec_valid & dec_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       running_next;
+  logic [7:0] slot_packet_next;
+  logic [3:0] slot_index_next;
+  logic [2:0] subframe_next;
+  logic       taken_next;
+  logic [2:0] decide_pointer_next;
+  logic       dec_valid_next;
+  logic [1:0] dec_kind_next;
+  logic       dec_frame_start_next;
+  logic       dec_field_start_next;
+  logic       dec_mirror_next;
+  logic       dec_last_next;
+  logic       mhe_request_next;
+  logic [6:0] mhe_packet_next;
+  logic       ev_no_group_next;
+  logic       ev_mismatch_next;
+  logic [3:0] desc_pass_next;
+  logic       group_held_next;
+  logic       group_release_next;
+  logic [7:0] groups_sent_next;
+  logic [2:0] accept_pointer_next;
+  logic       pass_start_next;
+  logic       pass_field_start_next;
+
+  always_comb begin
+    running_next         = running;
+    slot_packet_next     = slot_packet;
+    slot_index_next      = slot_index;
+    subframe_next        = subframe;
+    taken_next           = taken;
+    decide_pointer_next  = decide_pointer;
+    dec_valid_next       = dec_valid;
+    dec_kind_next        = dec_kind;
+    dec_frame_start_next = dec_frame_start;
+    dec_field_start_next = dec_field_start;
+    dec_mirror_next      = dec_mirror;
+    dec_last_next        = dec_last;
+    mhe_request_next     = 1'b0;
+    mhe_packet_next      = mhe_packet;
+    ev_no_group_next     = 1'b0;
+    ev_mismatch_next     = 1'b0;
+    desc_pass_next       = desc_pass;
+    if (accepted) begin
+      dec_valid_next = 1'b0;
+    end
+    if (decide) begin
+      running_next                = next_running;
+      slot_packet_next            = next_packet;
+      slot_index_next             = next_slot;
+      subframe_next               = next_subframe;
+      taken_next                  = next_taken;
+      decide_pointer_next         = decide_pointer + 3'd1;
+      dec_valid_next              = 1'b1;
+      dec_kind_next               = is_mhe ? KIND_MHE : (is_placeholder ? KIND_NULL : KIND_PASS);
+      dec_frame_start_next        = slot_start & (next_slot == 4'd0) & (next_subframe == 3'd0);
+      dec_field_start_next        = slot_start & ~next_slot[0];
+      dec_mirror_next             = next_running & ~is_mhe;
+      dec_last_next               = is_mhe & (next_packet == 8'd117);
+      mhe_request_next            = is_mhe;
+      mhe_packet_next             = next_packet[6:0];
+      ev_no_group_next            = slot_start & slot_mapped & ~(group_ready & ~group_held);
+      ev_mismatch_next            = is_mhe & ~is_placeholder;
+      desc_pass_next[decide_desc] = ~is_mhe & ~is_placeholder;
+    end
+
+    // Group hand-back
+    // A group stays held from the decision of its last packet until that
+    // packet has left, so a frame restart in between cannot take the same
+    // group again.
+    group_release_next = release_sent;
+    groups_sent_next   = groups_sent + {7'd0, release_sent};
+    group_held_next    = group_held;
+    if (decide & is_mhe & (next_packet == 8'd117)) begin
+      group_held_next = 1'b1;
+    end else if (group_release) begin
+      group_held_next = 1'b0;
+    end
+
+    // Group pass start
+    pass_start_next       = accepted & (dec_kind == KIND_MHE) & (mhe_packet == 7'd0);
+    accept_pointer_next   = accept_pointer + {2'd0, accepted};
+    pass_field_start_next = accepted ? dec_field_start : pass_field_start;
+  end
+
+  // Decision gate
+  // The gate also serves the descriptor fields, which change only at the
+  // header and the end of each packet. The pulses to the register file
+  // (ev_no_group, ev_mismatch) and the group count keep it open, so that
+  // they fall and count.
+  logic decision_enable;
+  logic decision_change;
+
+  assign decision_enable = decide | accepted | release_sent
+                         | mhe_request | ev_no_group | ev_mismatch | group_release | pass_start;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_enable | descriptor_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
+      running          <= 1'b0;
+      slot_packet      <= 8'd0;
+      slot_index       <= 4'd0;
+      subframe         <= 3'd0;
+      taken            <= 1'b0;
+      decide_pointer   <= 3'd0;
+      dec_valid        <= 1'b0;
+      dec_kind         <= KIND_PASS;
+      dec_frame_start  <= 1'b0;
+      dec_field_start  <= 1'b0;
+      dec_mirror       <= 1'b0;
+      dec_last         <= 1'b0;
+      mhe_request      <= 1'b0;
+      mhe_packet       <= 7'd0;
+      ev_no_group      <= 1'b0;
+      ev_mismatch      <= 1'b0;
+      desc_pass        <= 4'd0;
+      group_held       <= 1'b0;
+      group_release    <= 1'b0;
+      groups_sent      <= 8'd0;
       accept_pointer   <= 3'd0;
       pass_start       <= 1'b0;
       pass_field_start <= 1'b0;
     end else begin
-      pass_start <= accepted & (dec_kind == KIND_MHE) & (mhe_packet == 7'd0);
-      if (accepted) begin
-        accept_pointer   <= accept_pointer + 3'd1;
-        pass_field_start <= dec_field_start;
-      end
+      running          <= running_next;
+      slot_packet      <= slot_packet_next;
+      slot_index       <= slot_index_next;
+      subframe         <= subframe_next;
+      taken            <= taken_next;
+      decide_pointer   <= decide_pointer_next;
+      dec_valid        <= dec_valid_next;
+      dec_kind         <= dec_kind_next;
+      dec_frame_start  <= dec_frame_start_next;
+      dec_field_start  <= dec_field_start_next;
+      dec_mirror       <= dec_mirror_next;
+      dec_last         <= dec_last_next;
+      mhe_request      <= mhe_request_next;
+      mhe_packet       <= mhe_packet_next;
+      ev_no_group      <= ev_no_group_next;
+      ev_mismatch      <= ev_mismatch_next;
+      desc_pass        <= desc_pass_next;
+      group_held       <= group_held_next;
+      group_release    <= group_release_next;
+      groups_sent      <= groups_sent_next;
+      accept_pointer   <= accept_pointer_next;
+      pass_start       <= pass_start_next;
+      pass_field_start <= pass_field_start_next;
     end
   end
+
+  assign decision_change = {running_next, slot_packet_next, slot_index_next, subframe_next, taken_next,
+                            decide_pointer_next, dec_valid_next, dec_kind_next, dec_frame_start_next,
+                            dec_field_start_next, dec_mirror_next, dec_last_next, mhe_request_next,
+                            mhe_packet_next, ev_no_group_next, ev_mismatch_next, desc_pass_next,
+                            group_held_next, group_release_next, groups_sent_next, accept_pointer_next,
+                            pass_start_next, pass_field_start_next}
+                        != {running, slot_packet, slot_index, subframe, taken,
+                            decide_pointer, dec_valid, dec_kind, dec_frame_start,
+                            dec_field_start, dec_mirror, dec_last, mhe_request,
+                            mhe_packet, ev_no_group, ev_mismatch, desc_pass,
+                            group_held, group_release, groups_sent, accept_pointer,
+                            pass_start, pass_field_start};
+
+  // A descriptor may be written with the values it holds, but each write
+  // comes with the header flag rising or falling.
+  decision_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    (decision_change || descriptor_change) |-> (decision_enable || descriptor_enable));
+  decision_gate_sufficient : assert property (@(posedge decision_clk) disable iff (!rst_n)
+    scan_en || !rst_n || decision_change || descriptor_change || (have_header_next != have_header));
+
+  assign count_running = running;
 
   // ==========================================================================
   // Read side
@@ -401,23 +603,58 @@ module slot_scheduler (
   assign pop_done  = pop_is_pass ? (pass_step & (pop_count == 8'd187))
                                  : (pop_decided & pop_ended);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [6:0] read_pointer_next;
+  logic [2:0] pop_pointer_next;
+  logic [7:0] pop_count_next;
+
+  always_comb begin
+    read_pointer_next = read_pointer;
+    pop_pointer_next  = pop_pointer;
+    pop_count_next    = pop_count;
+    if (pop_entry) begin
+      read_pointer_next = read_pointer + 7'd1;
+    end
+    if (pop_done) begin
+      pop_pointer_next = pop_pointer + 3'd1;
+      pop_count_next   = 8'd0;
+    end else if (pop_entry | pass_step) begin
+      pop_count_next = pop_count + 8'd1;
+    end
+  end
+
+  // Read gate
+  logic read_clk;
+  logic read_enable;
+  logic read_change;
+
+  assign read_enable = pop_entry | pop_done | pass_step;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 7'd0;
       pop_pointer  <= 3'd0;
       pop_count    <= 8'd0;
     end else begin
-      if (pop_entry) begin
-        read_pointer <= read_pointer + 7'd1;
-      end
-      if (pop_done) begin
-        pop_pointer <= pop_pointer + 3'd1;
-        pop_count   <= 8'd0;
-      end else if (pop_entry | pass_step) begin
-        pop_count <= pop_count + 8'd1;
-      end
+      read_pointer <= read_pointer_next;
+      pop_pointer  <= pop_pointer_next;
+      pop_count    <= pop_count_next;
     end
   end
+
+  assign read_change = {read_pointer_next, pop_pointer_next, pop_count_next}
+                    != {read_pointer, pop_pointer, pop_count};
+
+  read_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    read_change |-> read_enable);
+  read_gate_sufficient : assert property (@(posedge read_clk) disable iff (!rst_n)
+    scan_en || !rst_n || read_change);
 
   // ==========================================================================
   // Overflow event
