@@ -5,6 +5,7 @@
 module group_address (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        advance,
   output logic [11:0] word,
@@ -43,33 +44,39 @@ module group_address (
   assign column_wrap     = (column_sum >= 9'd207);
   assign next_row_packet = row_packet + {7'd0, column_wrap};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row        <= 10'd0;
-      branch     <= 6'd0;
-      column     <= 8'd0;
-      row_packet <= 8'd0;
-      packet     <= 9'd0;
-      position   <= 15'd0;
-    end else if (restart) begin
-      row        <= 10'd0;
-      branch     <= 6'd0;
-      column     <= 8'd0;
-      row_packet <= 8'd0;
-      packet     <= 9'd0;
-      position   <= 15'd0;
+  logic [9:0]  row_next;
+  logic [5:0]  branch_next;
+  logic [7:0]  column_next;
+  logic [7:0]  row_packet_next;
+  logic [8:0]  packet_next;
+  logic [14:0] position_next;
+
+  always_comb begin
+    row_next        = row;
+    branch_next     = branch;
+    column_next     = column;
+    row_packet_next = row_packet;
+    packet_next     = packet;
+    position_next   = position;
+    if (restart) begin
+      row_next        = 10'd0;
+      branch_next     = 6'd0;
+      column_next     = 8'd0;
+      row_packet_next = 8'd0;
+      packet_next     = 9'd0;
+      position_next   = 15'd0;
     end else if (advance) begin
       if (row_end) begin
-        row        <= row + 10'd1;
-        branch     <= 6'd0;
-        column     <= column_wrap ? 8'(column_sum - 9'd207) : column_sum[7:0];
-        row_packet <= next_row_packet;
-        packet     <= {1'b0, next_row_packet};
-        position   <= position + 15'd10609;
+        row_next        = row + 10'd1;
+        branch_next     = 6'd0;
+        column_next     = column_wrap ? 8'(column_sum - 9'd207) : column_sum[7:0];
+        row_packet_next = next_row_packet;
+        packet_next     = {1'b0, next_row_packet};
+        position_next   = position + 15'd10609;
       end else begin
-        branch     <= branch + 6'd1;
-        packet     <= packet - 9'd1;
-        position   <= position - 15'd207;
+        branch_next   = branch + 6'd1;
+        packet_next   = packet - 9'd1;
+        position_next = position - 15'd207;
       end
     end
   end
@@ -103,15 +110,65 @@ module group_address (
 
   // The twelve initialization slots of a sequence precede its training
   // slots, so they load the base that the first training slot uses.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      train_value <= 8'd0;
-    end else if (advance & is_init) begin
-      train_value <= train_base;
+  logic [7:0] train_value_next;
+
+  always_comb begin
+    train_value_next = train_value;
+    if (advance & is_init) begin
+      train_value_next = train_base;
     end else if (advance & is_train) begin
-      train_value <= train_value + 8'd37;
+      train_value_next = train_value + 8'd37;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Walk clock gate
+  // --------------------------------------------------------------------------
+  // The gate also opens while reset is asserted, so that the registers are
+  // cleared when reset is held from power-up without an edge. The check on
+  // the gated clock therefore accepts the edge that releases reset.
+  logic walk_clk;
+  logic walk_enable;
+  logic walk_change;
+
+  assign walk_enable = restart | advance;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row         <= 10'd0;
+      branch      <= 6'd0;
+      column      <= 8'd0;
+      row_packet  <= 8'd0;
+      packet      <= 9'd0;
+      position    <= 15'd0;
+      train_value <= 8'd0;
+    end else begin
+      row         <= row_next;
+      branch      <= branch_next;
+      column      <= column_next;
+      row_packet  <= row_packet_next;
+      packet      <= packet_next;
+      position    <= position_next;
+      train_value <= train_value_next;
+    end
+  end
+
+  assign walk_change = {row_next, branch_next, column_next, row_packet_next, packet_next, position_next,
+                        train_value_next}
+                    != {row, branch, column, row_packet, packet, position, train_value};
+
+  // A restart at the first position, as after a reset, loads nothing new.
+  walk_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    walk_change |-> walk_enable);
+  walk_gate_sufficient : assert property (@(posedge walk_clk) disable iff (!rst_n)
+    scan_en || !rst_n || walk_change || (row == 10'd0 && branch == 6'd0));
 
   // --------------------------------------------------------------------------
   // Outputs

@@ -58,36 +58,35 @@ module group_formatter (
   logic         build_finish;
   logic         building;
 
+  group_state_t state_next;
+
   assign build_start = (state == GROUP_EMPTY) & gp_valid;
   assign building    = (state == GROUP_BUILD);
+
+  always_comb begin
+    case (state)
+      GROUP_EMPTY: state_next = gp_valid      ? GROUP_BUILD : GROUP_EMPTY;
+      GROUP_BUILD: state_next = build_finish  ? GROUP_READY : GROUP_BUILD;
+      GROUP_READY: state_next = group_release ? GROUP_EMPTY : GROUP_READY;
+      default:     state_next = GROUP_EMPTY;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= GROUP_EMPTY;
     end else begin
-      case (state)
-        GROUP_EMPTY: if (gp_valid)      state <= GROUP_BUILD;
-        GROUP_BUILD: if (build_finish)  state <= GROUP_READY;
-        GROUP_READY: if (group_release) state <= GROUP_EMPTY;
-        default:                        state <= GROUP_EMPTY;
-      endcase
+      state <= state_next;
     end
   end
 
   assign gp_ack      = build_start;
   assign group_ready = (state == GROUP_READY);
 
-  // ==========================================================================
-  // Build clock gate
-  // ==========================================================================
-  logic build_clk;
-
-  clock_gate u_build_gate (
-    .clk         (clk),
-    .enable      (building | build_start | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (build_clk)
-  );
+  // Every gate below also opens while reset is asserted, so that the
+  // registers behind it are cleared when reset is held from power-up
+  // without an edge. The checks on the gated clocks therefore accept the
+  // edge that releases reset, at which the gate is still open.
 
   // ==========================================================================
   // Position walk
@@ -104,8 +103,9 @@ module group_formatter (
   logic        walk_step;
 
   group_address u_address (
-    .clk         (build_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .restart     (build_start),
     .advance     (walk_step),
     .word        (walk_word),
@@ -120,7 +120,7 @@ module group_formatter (
   );
 
   // ==========================================================================
-  // Group parameters for signaling
+  // Slot contents
   // ==========================================================================
   logic [7:0] sig_group;
   logic [7:0] sig_groups;
@@ -128,28 +128,6 @@ module group_formatter (
   logic [6:0] sig_columns;
   logic [1:0] sig_parity;
   logic [1:0] sig_rates;
-
-  always_ff @(posedge build_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sig_group   <= 8'd0;
-      sig_groups  <= 8'd0;
-      sig_frames  <= 8'd0;
-      sig_columns <= 7'd0;
-      sig_parity  <= 2'd0;
-      sig_rates   <= 2'd0;
-    end else if (build_start) begin
-      sig_group   <= gp_index;
-      sig_groups  <= gp_count;
-      sig_frames  <= gp_frame_count;
-      sig_columns <= gp_columns;
-      sig_parity  <= (gp_parity == 2'd3) ? 2'd2 : gp_parity;
-      sig_rates   <= gp_rates;
-    end
-  end
-
-  // ==========================================================================
-  // Slot contents
-  // ==========================================================================
   logic [9:0] sig_count;
   logic       sig_done;
   logic       walk_done;
@@ -206,6 +184,56 @@ module group_formatter (
                     & (~need_write | (write_free & (~slot_data | sccc_valid)));
   assign sccc_ready = building & ~walk_done & slot_data & write_free;
 
+  logic [9:0]  sig_count_next;
+  logic        walk_done_next;
+  logic        write_valid_next;
+  logic [11:0] write_word_next;
+  logic [2:0]  write_lane_next;
+  logic [7:0]  write_byte_next;
+
+  always_comb begin
+    sig_count_next   = sig_count;
+    walk_done_next   = walk_done;
+    write_valid_next = write_valid;
+    write_word_next  = write_word;
+    write_lane_next  = write_lane;
+    write_byte_next  = write_byte;
+    if (build_start) begin
+      sig_count_next   = 10'd0;
+      walk_done_next   = 1'b0;
+      write_valid_next = 1'b0;
+    end else begin
+      if (walk_step & slot_other & ~sig_done) begin
+        sig_count_next = sig_count + 10'd1;
+      end
+      if (walk_step & walk_last) begin
+        walk_done_next = 1'b1;
+      end
+      if (walk_step & need_write) begin
+        write_valid_next = 1'b1;
+        write_word_next  = walk_word;
+        write_lane_next  = walk_lane;
+        write_byte_next  = slot_byte;
+      end else if (write_grant) begin
+        write_valid_next = 1'b0;
+      end
+    end
+  end
+
+  // Build gate
+  logic build_clk;
+  logic build_enable;
+  logic build_change;
+
+  assign build_enable = build_start | (walk_step & (need_write | walk_last)) | write_grant;
+
+  clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (build_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (build_clk)
+  );
+
   always_ff @(posedge build_clk or negedge rst_n) begin
     if (!rst_n) begin
       sig_count   <= 10'd0;
@@ -214,50 +242,147 @@ module group_formatter (
       write_word  <= 12'd0;
       write_lane  <= 3'd0;
       write_byte  <= 8'd0;
-    end else if (build_start) begin
-      sig_count   <= 10'd0;
-      walk_done   <= 1'b0;
-      write_valid <= 1'b0;
     end else begin
-      if (walk_step & slot_other & ~sig_done) begin
-        sig_count <= sig_count + 10'd1;
-      end
-      if (walk_step & walk_last) begin
-        walk_done <= 1'b1;
-      end
-      if (walk_step & need_write) begin
-        write_valid <= 1'b1;
-        write_word  <= walk_word;
-        write_lane  <= walk_lane;
-        write_byte  <= slot_byte;
-      end else if (write_grant) begin
-        write_valid <= 1'b0;
-      end
+      sig_count   <= sig_count_next;
+      walk_done   <= walk_done_next;
+      write_valid <= write_valid_next;
+      write_word  <= write_word_next;
+      write_lane  <= write_lane_next;
+      write_byte  <= write_byte_next;
     end
   end
+
+  assign build_change = {sig_count_next, walk_done_next, write_valid_next, write_word_next, write_lane_next,
+                         write_byte_next}
+                     != {sig_count, walk_done, write_valid, write_word, write_lane, write_byte};
+
+  // The first build after a reset starts from the reset values.
+  build_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    build_change |-> build_enable);
+  build_gate_sufficient : assert property (@(posedge build_clk) disable iff (!rst_n)
+    scan_en || !rst_n || build_change || (state_next != state));
 
   assign build_finish = building & walk_done & write_free;
 
   // ==========================================================================
-  // Build time
+  // Group record and build time
   // ==========================================================================
+  // The signaling fields load at the build start, the build time at its end.
   logic [23:0] build_count;
 
-  always_ff @(posedge build_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      build_count  <= 24'd0;
-      build_cycles <= 24'd0;
-    end else if (build_start) begin
-      build_count  <= 24'd1;
-    end else begin
-      if (build_count != 24'hFFFFFF) begin
-        build_count <= build_count + 24'd1;
-      end
-      if (build_finish) begin
-        build_cycles <= (build_count == 24'hFFFFFF) ? build_count : build_count + 24'd1;
-      end
+  logic [7:0]  sig_group_next;
+  logic [7:0]  sig_groups_next;
+  logic [7:0]  sig_frames_next;
+  logic [6:0]  sig_columns_next;
+  logic [1:0]  sig_parity_next;
+  logic [1:0]  sig_rates_next;
+  logic [23:0] build_cycles_next;
+
+  always_comb begin
+    sig_group_next    = sig_group;
+    sig_groups_next   = sig_groups;
+    sig_frames_next   = sig_frames;
+    sig_columns_next  = sig_columns;
+    sig_parity_next   = sig_parity;
+    sig_rates_next    = sig_rates;
+    build_cycles_next = build_cycles;
+    if (build_start) begin
+      sig_group_next   = gp_index;
+      sig_groups_next  = gp_count;
+      sig_frames_next  = gp_frame_count;
+      sig_columns_next = gp_columns;
+      sig_parity_next  = (gp_parity == 2'd3) ? 2'd2 : gp_parity;
+      sig_rates_next   = gp_rates;
+    end
+    if (build_finish) begin
+      build_cycles_next = (build_count == 24'hFFFFFF) ? build_count : build_count + 24'd1;
     end
   end
+
+  // Record gate
+  logic record_clk;
+  logic record_enable;
+  logic record_change;
+
+  assign record_enable = build_start | build_finish;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sig_group    <= 8'd0;
+      sig_groups   <= 8'd0;
+      sig_frames   <= 8'd0;
+      sig_columns  <= 7'd0;
+      sig_parity   <= 2'd0;
+      sig_rates    <= 2'd0;
+      build_cycles <= 24'd0;
+    end else begin
+      sig_group    <= sig_group_next;
+      sig_groups   <= sig_groups_next;
+      sig_frames   <= sig_frames_next;
+      sig_columns  <= sig_columns_next;
+      sig_parity   <= sig_parity_next;
+      sig_rates    <= sig_rates_next;
+      build_cycles <= build_cycles_next;
+    end
+  end
+
+  assign record_change = {sig_group_next, sig_groups_next, sig_frames_next, sig_columns_next, sig_parity_next,
+                          sig_rates_next, build_cycles_next}
+                      != {sig_group, sig_groups, sig_frames, sig_columns, sig_parity,
+                          sig_rates, build_cycles};
+
+  // A group may carry the fields of the one before, and a build may take
+  // as long, but the group state moves on at both loads.
+  record_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    record_change |-> record_enable);
+  record_gate_sufficient : assert property (@(posedge record_clk) disable iff (!rst_n)
+    scan_en || !rst_n || record_change || (state_next != state));
+
+  // The build time counts only while a group is built and stops at its
+  // largest value.
+  logic [23:0] build_count_next;
+
+  always_comb begin
+    build_count_next = build_count;
+    if (build_start) begin
+      build_count_next = 24'd1;
+    end else if (building && build_count != 24'hFFFFFF) begin
+      build_count_next = build_count + 24'd1;
+    end
+  end
+
+  // Timer gate
+  logic timer_clk;
+  logic timer_enable;
+
+  assign timer_enable = build_start | (building & (build_count != 24'hFFFFFF));
+
+  clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (timer_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_count <= 24'd0;
+    end else begin
+      build_count <= build_count_next;
+    end
+  end
+
+  timer_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    (build_count_next != build_count) |-> timer_enable);
+  timer_gate_sufficient : assert property (@(posedge timer_clk) disable iff (!rst_n)
+    scan_en || !rst_n || (build_count_next != build_count));
 
   // ==========================================================================
   // Read request stage
@@ -269,7 +394,39 @@ module group_formatter (
   logic        read_valid_1;
   logic        read_valid_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        read_valid_next;
+  logic [11:0] read_word_next;
+  logic [1:0]  read_macro_1_next;
+  logic [1:0]  read_macro_2_next;
+  logic        read_valid_1_next;
+  logic        read_valid_2_next;
+  logic        rd_valid_next;
+
+  always_comb begin
+    read_valid_next   = rd_req;
+    read_valid_1_next = read_valid;
+    read_valid_2_next = read_valid_1;
+    rd_valid_next     = read_valid_2;
+    read_word_next    = rd_req ? rd_word : read_word;
+    read_macro_1_next = read_valid ? read_word[11:10] : read_macro_1;
+    read_macro_2_next = read_valid_1 ? read_macro_1 : read_macro_2;
+  end
+
+  // Read gate
+  logic read_clk;
+  logic read_enable;
+  logic read_change;
+
+  assign read_enable = rd_req | read_valid | read_valid_1 | read_valid_2 | rd_valid;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid   <= 1'b0;
       read_word    <= 12'd0;
@@ -277,17 +434,28 @@ module group_formatter (
       read_valid_2 <= 1'b0;
       read_macro_1 <= 2'd0;
       read_macro_2 <= 2'd0;
+      rd_valid     <= 1'b0;
     end else begin
-      read_valid   <= rd_req;
-      read_valid_1 <= read_valid;
-      read_valid_2 <= read_valid_1;
-      if (rd_req) begin
-        read_word <= rd_word;
-      end
-      read_macro_1 <= read_word[11:10];
-      read_macro_2 <= read_macro_1;
+      read_valid   <= read_valid_next;
+      read_word    <= read_word_next;
+      read_valid_1 <= read_valid_1_next;
+      read_valid_2 <= read_valid_2_next;
+      read_macro_1 <= read_macro_1_next;
+      read_macro_2 <= read_macro_2_next;
+      rd_valid     <= rd_valid_next;
     end
   end
+
+  assign read_change = {read_valid_next, read_word_next, read_valid_1_next, read_valid_2_next,
+                        read_macro_1_next, read_macro_2_next, rd_valid_next}
+                    != {read_valid, read_word, read_valid_1, read_valid_2,
+                        read_macro_1, read_macro_2, rd_valid};
+
+  // Back-to-back reads of one word leave the stage as it is.
+  read_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    read_change |-> read_enable);
+  read_gate_sufficient : assert property (@(posedge read_clk) disable iff (!rst_n)
+    scan_en || !rst_n || read_change || (read_valid && read_valid_1 && read_valid_2 && rd_valid));
 
   // ==========================================================================
   // Fix queue
@@ -297,22 +465,6 @@ module group_formatter (
   logic [7:0]  fix_in_index;
   logic [7:0]  fix_in_data;
   logic [14:0] fix_in_position;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fix_in_valid  <= 1'b0;
-      fix_in_packet <= 7'd0;
-      fix_in_index  <= 8'd0;
-      fix_in_data   <= 8'd0;
-    end else begin
-      fix_in_valid <= fix_valid;
-      if (fix_valid) begin
-        fix_in_packet <= fix_packet;
-        fix_in_index  <= fix_index;
-        fix_in_data   <= fix_data;
-      end
-    end
-  end
 
   assign fix_in_position = 15'(fix_in_packet * 15'd207) + 15'(fix_in_index);
 
@@ -332,27 +484,94 @@ module group_formatter (
   assign fix_lane    = fix_position[fix_head][2:0];
   assign fix_value   = fix_byte[fix_head];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        fix_in_valid_next;
+  logic [6:0]  fix_in_packet_next;
+  logic [7:0]  fix_in_index_next;
+  logic [7:0]  fix_in_data_next;
+  logic [14:0] fix_position_next [8];
+  logic [7:0]  fix_byte_next [8];
+  logic [2:0]  fix_head_next;
+  logic [2:0]  fix_tail_next;
+  logic [3:0]  fix_count_next;
+
+  always_comb begin
+    fix_in_valid_next  = fix_valid;
+    fix_in_packet_next = fix_in_packet;
+    fix_in_index_next  = fix_in_index;
+    fix_in_data_next   = fix_in_data;
+    if (fix_valid) begin
+      fix_in_packet_next = fix_packet;
+      fix_in_index_next  = fix_index;
+      fix_in_data_next   = fix_data;
+    end
+
+    fix_position_next = fix_position;
+    fix_byte_next     = fix_byte;
+    fix_tail_next     = fix_tail;
+    if (fix_in_valid) begin
+      fix_position_next[fix_tail] = fix_in_position;
+      fix_byte_next[fix_tail]     = fix_in_data;
+      fix_tail_next               = fix_tail + 3'd1;
+    end
+    fix_head_next  = fix_grant ? fix_head + 3'd1 : fix_head;
+    fix_count_next = fix_count + {3'd0, fix_in_valid} - {3'd0, fix_grant};
+  end
+
+  // Fix gate
+  logic fix_clk;
+  logic fix_enable;
+  logic fix_change;
+
+  assign fix_enable = fix_valid | fix_in_valid | fix_grant;
+
+  clock_gate u_fix_gate (
+    .clk         (clk),
+    .enable      (fix_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (fix_clk)
+  );
+
+  always_ff @(posedge fix_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fix_head  <= 3'd0;
-      fix_tail  <= 3'd0;
-      fix_count <= 4'd0;
+      fix_in_valid  <= 1'b0;
+      fix_in_packet <= 7'd0;
+      fix_in_index  <= 8'd0;
+      fix_in_data   <= 8'd0;
+      fix_head      <= 3'd0;
+      fix_tail      <= 3'd0;
+      fix_count     <= 4'd0;
       for (int i = 0; i < 8; i++) begin
         fix_position[i] <= 15'd0;
         fix_byte[i]     <= 8'd0;
       end
     end else begin
-      if (fix_in_valid) begin
-        fix_position[fix_tail] <= fix_in_position;
-        fix_byte[fix_tail]     <= fix_in_data;
-        fix_tail               <= fix_tail + 3'd1;
-      end
-      if (fix_grant) begin
-        fix_head <= fix_head + 3'd1;
-      end
-      fix_count <= fix_count + {3'd0, fix_in_valid} - {3'd0, fix_grant};
+      fix_in_valid  <= fix_in_valid_next;
+      fix_in_packet <= fix_in_packet_next;
+      fix_in_index  <= fix_in_index_next;
+      fix_in_data   <= fix_in_data_next;
+      fix_head      <= fix_head_next;
+      fix_tail      <= fix_tail_next;
+      fix_count     <= fix_count_next;
+      fix_position  <= fix_position_next;
+      fix_byte      <= fix_byte_next;
     end
   end
+
+  always_comb begin
+    fix_change = {fix_in_valid_next, fix_in_packet_next, fix_in_index_next, fix_in_data_next,
+                  fix_head_next, fix_tail_next, fix_count_next}
+              != {fix_in_valid, fix_in_packet, fix_in_index, fix_in_data,
+                  fix_head, fix_tail, fix_count};
+    for (int i = 0; i < 8; i++) begin
+      fix_change |= (fix_position_next[i] != fix_position[i]) | (fix_byte_next[i] != fix_byte[i]);
+    end
+  end
+
+  // Back-to-back fixes with equal fields leave the input register as it is.
+  fix_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    fix_change |-> fix_enable);
+  fix_gate_sufficient : assert property (@(posedge fix_clk) disable iff (!rst_n)
+    scan_en || !rst_n || fix_change || (fix_valid && fix_in_valid));
 
   // The queue absorbs the cycles in which reads hold a macro. A burst of
   // twelve initialization bytes meets at most four reads of its macro, so
@@ -476,20 +695,40 @@ module group_formatter (
   // ==========================================================================
   // Read data
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_valid <= 1'b0;
-      rd_data  <= 64'd0;
-    end else begin
-      rd_valid <= read_valid_2;
-      if (read_valid_2) begin
-        case (read_macro_2)
-          2'd0:    rd_data <= macro_dout[0];
-          2'd1:    rd_data <= macro_dout[1];
-          default: rd_data <= macro_dout[2];
-        endcase
-      end
+  logic [63:0] rd_data_next;
+
+  always_comb begin
+    rd_data_next = rd_data;
+    if (read_valid_2) begin
+      case (read_macro_2)
+        2'd0:    rd_data_next = macro_dout[0];
+        2'd1:    rd_data_next = macro_dout[1];
+        default: rd_data_next = macro_dout[2];
+      endcase
     end
   end
+
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid_2 | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= 64'd0;
+    end else begin
+      rd_data <= rd_data_next;
+    end
+  end
+
+  // A word equal to the last one leaves the register as it is.
+  data_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+    (rd_data_next != rd_data) |-> read_valid_2);
+  data_gate_sufficient : assert property (@(posedge data_clk) disable iff (!rst_n)
+    scan_en || !rst_n || (rd_data_next != rd_data) || read_valid_2);
 
 endmodule
