@@ -709,10 +709,13 @@ module group_formatter (
   end
 
   logic data_clk;
+  logic data_enable;
+
+  assign data_enable = read_valid_2;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (read_valid_2 | ~rst_n),
+    .enable      (data_enable | ~rst_n),
     .test_enable (scan_en),
     .gclk        (data_clk)
   );
@@ -727,7 +730,7 @@ module group_formatter (
 
   // A word equal to the last one leaves the register as it is.
   data_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
-    (rd_data_next != rd_data) |-> read_valid_2);
+    (rd_data_next != rd_data) |-> data_enable);
   data_gate_sufficient : assert property (@(posedge data_clk) disable iff (!rst_n)
     scan_en || !rst_n || (rd_data_next != rd_data) || read_valid_2);
 

@@ -341,11 +341,14 @@ module packet_formatter (
 
   // Word gate
   logic emit_word_clk;
+  logic emit_word_enable;
   logic emit_word_change;
+
+  assign emit_word_enable = emit_return;
 
   clock_gate u_emit_word_gate (
     .clk         (clk),
-    .enable      (emit_return | ~rst_n),
+    .enable      (emit_word_enable | ~rst_n),
     .test_enable (scan_en),
     .gclk        (emit_word_clk)
   );
@@ -365,7 +368,7 @@ module packet_formatter (
   // A word equal to the slot's old one leaves it as it is, but the slot is
   // always marked filled.
   emit_word_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
-    emit_word_change |-> emit_return);
+    emit_word_change |-> emit_word_enable);
   emit_word_gate_sufficient : assert property (@(posedge emit_word_clk) disable iff (!rst_n)
     scan_en || !rst_n || emit_word_change || (emit_filled_next != emit_filled));
 
@@ -644,11 +647,14 @@ module packet_formatter (
 
   // Word gate
   logic pass_word_clk;
+  logic pass_word_enable;
   logic pass_word_change;
+
+  assign pass_word_enable = pass_return;
 
   clock_gate u_pass_word_gate (
     .clk         (clk),
-    .enable      (pass_return | ~rst_n),
+    .enable      (pass_word_enable | ~rst_n),
     .test_enable (scan_en),
     .gclk        (pass_word_clk)
   );
@@ -668,7 +674,7 @@ module packet_formatter (
   // A word equal to the slot's old one leaves it as it is, but the slot is
   // always marked filled.
   pass_word_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
-    pass_word_change |-> pass_return);
+    pass_word_change |-> pass_word_enable);
   pass_word_gate_sufficient : assert property (@(posedge pass_word_clk) disable iff (!rst_n)
     scan_en || !rst_n || pass_word_change || (pass_filled_next != pass_filled));
 

@@ -800,7 +800,10 @@ module sccc_encoder (
   // Byte queue
   logic [7:0] queue_next [4];
   logic       queue_clk;
+  logic       queue_enable;
   logic       queue_change;
+
+  assign queue_enable = queue_push;
 
   always_comb begin
     queue_next = queue;
@@ -811,7 +814,7 @@ module sccc_encoder (
 
   clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (queue_push | ~rst_n),
+    .enable      (queue_enable | ~rst_n),
     .test_enable (scan_en),
     .gclk        (queue_clk)
   );
@@ -832,7 +835,7 @@ module sccc_encoder (
   // A byte equal to the entry's old one leaves it as it is, but the tail
   // always moves on.
   queue_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
-    queue_change |-> queue_push);
+    queue_change |-> queue_enable);
   queue_gate_sufficient : assert property (@(posedge queue_clk) disable iff (!rst_n)
     scan_en || !rst_n || queue_change || (queue_tail_next != queue_tail));
 
