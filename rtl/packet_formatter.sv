@@ -538,6 +538,24 @@ module packet_formatter (
 
   assign pass_finish = pass_pop & (pass_packet == 7'd117) & (pass_index == 8'd186);
 
+  // Init count per pass
+  // Each pass feeds exactly the 36 initialization positions of the three
+  // training sequences. The count serves only the check below.
+  logic [5:0] pass_inits;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_inits <= 6'd0;
+    end else if (pass_begin) begin
+      pass_inits <= 6'd0;
+    end else if (pass_pop & pass_init) begin
+      pass_inits <= pass_inits + 6'd1;
+    end
+  end
+
+  pass_init_count : assert property (@(posedge clk) disable iff (!rst_n)
+    pass_finish |-> (pass_inits == 6'd36));
+
   logic [63:0] pass_data_next [2];
   logic [2:0]  pass_low_next [2];
   logic [2:0]  pass_high_next [2];

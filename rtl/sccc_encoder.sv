@@ -632,6 +632,11 @@ module sccc_encoder (
   sequence_gate_sufficient : assert property (@(posedge sequence_clk) disable iff (!rst_n)
     scan_en || !rst_n || frame_change || control_change);
 
+  // The reader leaves idle only for a filled half and keeps its flag set
+  // until the last read of the block.
+  reader_on_full_half : assert property (@(posedge clk) disable iff (!rst_n)
+    (reader_phase != READER_IDLE) |-> half_full[read_half]);
+
   // --------------------------------------------------------------------------
   // Block memory
   // --------------------------------------------------------------------------
