@@ -78,6 +78,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export GPL_TIMING_DRIVEN             = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(CHIP_FLOW)/spare_cells.tcl
+export PRE_DETAIL_PLACE_TCL          = $(CHIP_FLOW)/gate_place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
