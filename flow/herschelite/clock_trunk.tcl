@@ -10,8 +10,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 
+# A stage at 400 um costs 0.13 to 0.15 ns, nearly all of it in the buffer.
+# At 1.2 mm on Metal4 and Metal5 at double width a stage costs about 0.3 ns
+# and its slew stays under 0.25 ns at the slow corner, so three stages
+# bring the tap about 0.4 ns sooner than ten.
 set trunk_cell    sg13g2_buf_16
-set trunk_step_um 400.0
+set trunk_step_um 1200.0
 set trunk_name    clk_trunk
 
 # ------------------------------------------------------------------------------
