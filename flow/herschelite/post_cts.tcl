@@ -64,6 +64,27 @@ proc neighbour_clock_pins {cell} {
   return [lsort -unique $found]
 }
 
+# Pin that a clock net carries, above the buffers of the tree: a clock
+# gate's output, or the pad for the ungated tree
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Tree nets of clk near a point that can take one more load: driven by a
 # buffer of the tree, on clk and its rising edge, and under the fanout limit
 proc tree_nets_near {x y reach} {
@@ -139,9 +160,12 @@ proc feed_from_tree {buffer load_pins target earliest reach cells} {
   estimate_parasitics -placement
   set best [list $start_net $start_master [mean_arrival $load_pins]]
   lassign [$buffer getLocation] x y
+  # A net behind another clock gate is never taken, since it would clock
+  # the loads with that gate's enable.
+  set source [clock_source $start_net]
   foreach candidate [concat [tree_nets_above $start_net 8] [tree_nets_near $x $y $reach]] {
     lassign $candidate net driver_arrival
-    if {$driver_arrival > $target} {
+    if {$driver_arrival > $target || [clock_source $net] ne $source} {
       continue
     }
     $input disconnect
