@@ -9,6 +9,7 @@ set advance_ns    0.20
 set advance_least 0.10
 set advance_most  0.25
 set feed_cells    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set stage_cells   [concat $feed_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 set feed_reach_um 250.0
 # Hook scripts run inside a procedure, so what the procedures below read is
 # kept in the global namespace.
@@ -240,17 +241,24 @@ foreach inst [$block getInsts] {
   set earliest [expr {$reference - $advance_most}]
   set leaf [[$buffer findITerm A] getNet]
   lassign [feed_from_tree $buffer $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $feed_cells] net arrival
+  set feed $net
 
   # Where the tree's levels straddle the window, a second buffer in front
-  # of the first fills the gap.
+  # of the first fills the gap. A delay cell may serve there, since the
+  # levels of a tree built to the fanout limit lie up to 0.4 ns apart.
   if {$reference - $arrival < $advance_least} {
     set stage [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$buffer getName]]]/A] \
       -buffer_cell sg13g2_buf_2 -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
       -buffer_name clk_advance -net_name clk_advance]
     set stage [$block findInst [get_full_name $stage]]
-    lassign [feed_from_tree $stage $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $feed_cells] net arrival
+    lassign [feed_from_tree $stage $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $stage_cells] net arrival
     if {$reference - $arrival < $advance_least} {
+      # A removed buffer leaves its loads on its input net, so the first
+      # buffer is put back on its own feed.
       remove_buffers [list [$stage getName]]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $feed
       estimate_parasitics -placement
     }
   }
@@ -258,6 +266,9 @@ foreach inst [$block getInsts] {
   # A macro that no feed clocks earlier stays on its own leaf.
   set arrival [mean_arrival $clock_pins]
   if {$arrival > $before} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $leaf
     remove_buffers [list [$buffer getName]]
     estimate_parasitics -placement
     set arrival [mean_arrival $clock_pins]
