@@ -31,7 +31,7 @@ proc input_hold_slack {port} {
     }
   }
   if {$least eq ""} {
-    utl::error FLW 781 "$port reaches no hold check."
+    utl::error FLW 803 "$port reaches no hold check."
   }
   return $least
 }
@@ -45,7 +45,7 @@ foreach port {spi_mosi spi_cs_n} {
     }
   }
   if {$pad_output eq "" || [$pad_output getNet] eq "NULL"} {
-    utl::error FLW 782 "The pad of $port drives nothing."
+    utl::error FLW 804 "The pad of $port drives nothing."
   }
   set pad_net [$pad_output getNet]
 
@@ -79,10 +79,10 @@ foreach port {spi_mosi spi_cs_n} {
   foreach cell $cells {
     set_dont_touch $cell
   }
-  utl::info FLW 783 [format "%s: hold slack %.3f ns at the fast corner, was %.3f, %d delay cells added." \
+  utl::info FLW 805 [format "%s: hold slack %.3f ns at the fast corner, was %.3f, %d delay cells added." \
     $port $slack $before [llength $cells]]
   if {$slack < $hold_target} {
-    utl::warn FLW 784 "$port stays under its hold target of $hold_target ns."
+    utl::warn FLW 806 "$port stays under its hold target of $hold_target ns."
   }
 }
 

@@ -30,3 +30,8 @@ if {[llength $::net_layers] == 0} {
   utl::error FLW 772 "No net carries the clock_trunk rule."
 }
 source $::env(NET_LAYERS_TCL)
+
+# ------------------------------------------------------------------------------
+# SRAM inputs
+# ------------------------------------------------------------------------------
+source $::env(PROJECT_ROOT)/flow/herschelite/macro_inputs.tcl
