@@ -64,13 +64,14 @@ export SETUP_SLACK_MARGIN = 0.0
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
 
 # The chip's tree is built for power. Its clusters may span 150 um, so that
-# a leaf gathers eight registers at the chip's register density, the leaves
+# a leaf gathers seven registers at the chip's register density, the leaves
 # aim at 0.20 ns of slew at the slow corner (about 0.13 ns at typical)
 # rather than the library pace of 0.084 ns, and the tree takes no
 # inverters, whose input capacitance is three times a buffer's of the same
-# drive.
+# drive. A leaf takes seven loads, one under the kit's fanout limit, so that a
+# spare flip-flop or a moved clock pin can join any leaf.
 ifeq ($(DESIGN_NAME),herschelite)
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_slew 0.20 -no_inverters \
+export CTS_ARGS = -sink_clustering_size 7 -sink_clustering_max_diameter 150 -max_slew 0.20 -no_inverters \
                   -max_skew 0.25
 endif
 
