@@ -209,10 +209,10 @@ section 6), and the other uses with the board budgets.
 
 The chip has eight scan chains, from ``ts_main_data[n]`` to
 ``ts_out_data[n]``. Chains 0 and 1 also run through the two chains of
-``tx_model``. The floorplan check of the routed layouts counts 699 chip
-flops in every chain and 678 and 677 partition flops in chains 0 and 1, so
-those two are 1,377 and 1,376 flops long and a full load takes 1,377 shift
-cycles.
+``tx_model``. The scan trace of release 1.2 counts 700 chip flops in
+chains 0 to 6 and 693 in chain 7, and 678 and 677 partition flops in chains
+0 and 1, so those two are 1,378 and 1,377 flops long and a full load takes
+1,378 shift cycles. Every flip-flop of both levels is on a chain.
 
 In ``test_mode`` the three input clocks are replaced by ``clk``, every
 synchronized reset follows ``rst_n`` directly, and ``spi_cs_n`` and the
@@ -221,7 +221,7 @@ shift and capture, because a low level resets every domain at once. A test
 runs as follows.
 
 1. ``test_mode`` is set to 1 and ``rst_n`` held high.
-2. ``scan_en`` is set to 1 and the chains are loaded with 1,377 ``clk``
+2. ``scan_en`` is set to 1 and the chains are loaded with 1,378 ``clk``
    cycles at 50 ns, the data sampled on the rising edge.
 3. ``scan_en`` is set to 0 while ``clk`` is low, and ``clk`` is pulsed for
    the capture.
@@ -232,15 +232,11 @@ Capture is timed at 50 ns with every domain on ``clk``. In the project's
 flat timing of both levels (run 23) its worst hold was +0.189 ns at the
 slow corner and +0.046 ns at the fast corner.
 
-Revision 0x11 keeps the chains, their lengths and this test as in release
-1.0. Its scan shift check and its floorplan check count the same lengths on
-the changed layout. The flip-flop of CONTROL bit 4 (IRQ_ACTIVE_LOW) is on no
-chain, so pattern generation must treat its output as unknown. The scan
-test therefore does not cover that flip-flop, its load mux, the XOR that
-inverts ``irq``'s next state or the gates that form
-``|(events & irq_mask)`` ahead of that XOR. They are tested only
-functionally, by writing and reading CONTROL bit 4 over SPI and observing
-``irq`` (Herschelite-MHPP M/H preprocessor, section 13.1).
+Every clock gate takes ``scan_en`` as its test enable, so all registers
+are clocked while the chains shift. During the capture pulse ``scan_en`` is
+low and each gate follows its functional enable, so a register whose gate
+is closed keeps its loaded value, and pattern generation must model the
+gates' latches and enables as the netlist gives them.
 
 5.3 Memory BIST
 ---------------

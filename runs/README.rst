@@ -256,3 +256,13 @@ decided something.
      - 0 (router)
      - not judged
      - ``38_release_1_2_start.rst``
+   * - 39
+     - herschelite
+     - trial layouts of the gated RTL and the tree for power; SRAM input slew mended by buffers (39c)
+     - +1.538 (39c, sign-off)
+     - 0
+     - +0.056 (39c, fast, sign-off)
+     - not reported
+     - 0 (router)
+     - not judged
+     - ``39_gated_chip_trials.rst``
