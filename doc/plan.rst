@@ -527,7 +527,10 @@ because each of its ten stages costs 0.13 to 0.15 ns, and the partition's
 registers are clocked 0.85 ns after its pin rather than 1.0 ns. The top's
 tree moves the partition's clock pin onto the tree net that lands its
 registers on the top's mean, so every sink is reached by 3.16 ns at the slow
-corner, with 0.317 ns of skew over both levels.
+corner, with 0.317 ns of skew over both levels. From release 1.2 the
+trunk keeps four of its stages and the tree below it is built for power
+(section 14.5), and every sink is reached by 2.77 ns at the slow corner,
+with 0.423 ns of skew over both levels.
 
 The frame-store read is the tightest path. The macro gives data 9.13 ns after
 its clock at the slow corner, 9.59 ns with the 5% derate, against 11.41 ns
@@ -1310,3 +1313,184 @@ encoder's on about half, because a frame fills at one byte in 3.15 cycles
 and the drain and the symbol writer move data on only some of the cycles
 in which they are active. Gated whenever the unit is busy, P2 would save
 at most 0.5 mW and P4 0.43 mW. They are the least certain lines.
+
+14.5 Measured
+-------------
+
+Release 1.2 (run 40) takes 13.42 mW on the workload at the slow corner,
+``tx_model`` included, against 21.88 mW for its starting layout (run 38)
+and 22.41 mW for release 1.1 (run 36), and meets the goal of 17.9 mW. The
+table below gives the split of both levels before and after, in mW. The
+chip's macro group holds its eight SRAMs and ``tx_model`` at the figure of
+the partition's own slow-corner run, in both columns, as the sign-off
+command counts it. With the partition's typical figure the chip's typical
+total would be 16.32 mW, an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow, run 38
+     - Slow, run 40
+     - Typical, run 40
+     - ``tx_model``, slow
+     - ``tx_model``, typical
+   * - Clock network
+     - 4.18
+     - 1.74
+     - 2.12
+     - 0.86
+     - 1.07
+   * - Sequential
+     - 8.79
+     - 2.77
+     - 3.38
+     - 1.86
+     - 2.29
+   * - Combinational
+     - 0.40
+     - 0.40
+     - 0.47
+     - 0.10
+     - 0.12
+   * - Macros
+     - 4.60
+     - 4.59
+     - 4.74
+     - 0.95
+     - 1.14
+   * - Pads
+     - 3.91
+     - 3.91
+     - 4.76
+     - 0
+     - 0
+   * - Total
+     - 21.88
+     - 13.42
+     - 15.46
+     - 3.76
+     - 4.62
+
+The saving by line is given below, next to its estimate. The lines P1 to
+P7 are the sequential power of their unit's registers, and P8 is the
+chip's clock network, whose fall comes from the new gates as well as from
+the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Unit
+     - Registers behind a gate, after
+     - Sequential power, run 38 to run 40 (mW)
+     - Estimate (mW)
+     - Saving (mW)
+   * - P1
+     - BIST controller
+     - 495 of 496
+     - 1.454 to 0.010
+     - 1.4
+     - 1.44
+   * - P2
+     - Frame builder
+     - 1,820 of 2,091
+     - 2.445 to 1.046
+     - 1.5
+     - 1.40
+   * - P3
+     - Group formatter
+     - 484 of 684
+     - 1.499 to 0.612
+     - 0.6
+     - 0.89
+   * - P4
+     - SCCC encoder
+     - 334 of 401
+     - 1.095 to 0.441
+     - 0.5
+     - 0.65
+   * - P5
+     - Packet and output formatters
+     - 595 of 599
+     - 1.007 to 0.094
+     - 0.8
+     - 0.91
+   * - P6
+     - Slot scheduler
+     - 672 of 673
+     - 0.560 to 0.060
+     - 0.3
+     - 0.50
+   * - P7
+     - SPI port and register file
+     - 134 of 148
+     - 0.254 to 0.044
+     - 0.2
+     - 0.21
+   * - P8
+     - Clock network of the chip
+     -
+     - 4.18 to 1.74
+     - 2.0
+     - 2.44
+   * - Total
+     -
+     -
+     -
+     - 7.3
+     - 8.44
+
+The chip now holds 92 clock gates, against 47. Each gate's clocked share
+on the workload is at most 0.40 (the group formatter's build timer), and
+the mean per unit lies between 0.0001 (BIST) and 0.15 (SCCC encoder). The
+registers that stay free are mostly the SRAM wrappers' registers at the
+macro pins (264 in the frame builder, 198 in the group formatter and 66 in
+the SCCC encoder, read data among them), which the plan keeps ungated, and
+the synchronizers and hardware-set status bits.
+
+The tree of run 40 is compared with run 38's below. Its trunk keeps four
+``sg13g2_buf_16`` stages, each gate stands at the centre of its registers,
+leaves take at most seven loads within clusters of up to 150 um, and no
+inverter is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38
+     - Run 40
+   * - Buffers and inverters of the ``clk`` tree
+     - 1,636
+     - 1,316
+   * - Trunk stages (power, mW)
+     - 10 (0.16)
+     - 4 (0.10)
+   * - Buffers that no gate stops (power, mW)
+     - 898 (3.78)
+     - 248 (1.42)
+   * - Buffers behind a gate (power, mW)
+     - 738 (0.33)
+     - 1,068 (0.20)
+   * - Levels below the trunk
+     - 10
+     - 7
+   * - Routed clock wire, every clock (mm)
+     - 160.7
+     - 183.7
+   * - Insertion delay, slow, both levels (ns)
+     - 3.070 (release 1.1)
+     - 2.772
+   * - Skew, slow, both levels (ns)
+     - 0.333 (release 1.1)
+     - 0.423
+   * - Hold buffers, share of cell area
+     - 1.91% (release 1.1)
+     - 2.48%
+
+The buffers of run 40's tree by level below the trunk are 6, 8, 17, 59,
+246, 910 and 66. The clock wire is 14% longer, because the wider clusters
+reach further, while the clock network's power falls, because most of the
+wire now lies behind gates that are closed on most cycles. The clock
+report (Herschelite-MHPP clock report) gives the insertion delay and skew
+of each register group and macro.

@@ -3,20 +3,20 @@ herschelite,bench_build_cycles_half,93195
 herschelite,bench_build_cycles_mixed,93195
 herschelite,bench_build_cycles_quarter,93195
 herschelite,bench_encode_cycles,11739
-herschelite,cell_area_um2,612307
+herschelite,cell_area_um2,623446
 herschelite,core_area_um2,9.14458e+06
 herschelite,die_area_um2,1.40625e+07
-herschelite,excepted_endpoints,958
+herschelite,excepted_endpoints,910
 herschelite,exceptions,17
-herschelite,hold_slack_ns,0.033164
+herschelite,hold_slack_ns,0.055934
 herschelite,max_delays_ns,48.76
 herschelite,multicycles,6
 herschelite,period_ns,11.76
-herschelite,power_mw,22.4019
-herschelite,setup_slack_ns,1.27642
-herschelite,synth_cells,24965
-herschelite,timed_endpoints,64665
-herschelite,wire_length_um,2.84751e+06
+herschelite,power_mw,13.4151
+herschelite,setup_slack_ns,1.53842
+herschelite,synth_cells,25367
+herschelite,timed_endpoints,64858
+herschelite,wire_length_um,3.0363e+06
 herschelite_eco,bench_build_cycles_half,93195
 herschelite_eco,bench_build_cycles_mixed,93195
 herschelite_eco,bench_build_cycles_quarter,93195
