@@ -273,3 +273,10 @@ and stopped at five. No finding was rated high.
        spare flip-flop is not behind the write gate, and section 13.1
        states the scan cover of release 1.2 without the hold mux.
      - The plan's text. No scan coverage figure is computed.
+
+Every covering test and run above passed on release 1.2 (run 40): the
+gate assertions in all twelve bench runs on the RTL, the emitted group
+packets against the model, the bist run with its second start, the chip's
+mutants on the gated RTL (29 of 30 and 16 of 20), and the sign-off
+command's fanout check on the clock nets, whose leaves take at most seven
+loads. The spare report of the routed chip was not run on release 1.2.
