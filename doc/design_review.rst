@@ -279,4 +279,10 @@ gate assertions in all twelve bench runs on the RTL, the emitted group
 packets against the model, the bist run with its second start, the chip's
 mutants on the gated RTL (29 of 30 and 16 of 20), and the sign-off
 command's fanout check on the clock nets, whose leaves take at most seven
-loads. The spare report of the routed chip was not run on release 1.2.
+loads. The spare report of the routed chip (``make report-spares``, run
+on run 40's layout) finds 1,006 of 1,007 leaves with a free load, and a
+leaf with a free load for each of the 53 spare flip-flops on the tree of
+its nearest register, at a median of 22.7 um and 191.3 um at most. For 45
+of them that nearest tree is behind a clock gate, so a change that uses
+such a spare must check that the gate opens on the cycles that the new
+register loads, or take a leaf that no gate stops.

@@ -119,6 +119,14 @@ with every one of the chip's 5,593 flip-flops on a chain.
    clock_report: hold buffers 2.48% of standard-cell area (limit under 10%)
    current_density: rail VSS      worst 0.080 of its limit on TopMetal1
 
+The spare report of the routed chip (``make report-spares``), run after
+the sign-off, reads:
+
+.. code-block:: text
+
+   1006 of 1007 leaves can take another load
+   53 of 53 with a leaf; distance median 22.7 um, largest 191.3 um
+
 4. The pending row ``fill_parasitics``
 ======================================
 

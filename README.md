@@ -217,6 +217,11 @@ reserve and the metal-only procedure of the plan's section 12.
 - The skew over both levels rose from 0.333 to 0.423 ns with the wider
   clusters of the tree for power, within the limit of 0.7 ns, and the
   chip's routed clock wire grew by 14%.
+- The nearest clock leaf with a free load of 45 of the 53 spare
+  flip-flops is behind a clock gate, so a metal-only change that uses such
+  a spare must check that the gate opens on every cycle that the new
+  register loads, or take a leaf that no gate stops (plan, section 12.3;
+  design review, finding 22). One of the 1,007 leaves carries eight loads.
 - The typical-corner power of the chip with the partition at its typical
   figure is an estimate, because the sign-off command counts the partition
   at its slow run in both corners.
