@@ -263,8 +263,10 @@ VERSION and CONTROL bit 4 (section 4.1).
 -------------
 
 The revisions are told apart by VERSION, as the table below gives.
-Revision 0x11 is a metal-only change of revision 0x10 and keeps its pins
-and every other register.
+Revision 0x11 keeps the pins and every other register of revision 0x10.
+Release 1.1 made it as a metal-only change of release 1.0, and release 1.2
+builds it from the sources with the same registers and behaviour at the
+pins.
 
 .. list-table::
    :header-rows: 1
