@@ -137,10 +137,32 @@ two runs are the same in size and in every line after their headers, and
 both gave setup +3.108 ns and hold +0.046 ns. The row stays, and the
 project's flat timing on the filled DEFs stands in.
 
-5. Unchecked
+5. Release bars
+===============
+
+``make release`` then ran the release bars on both levels, in folders of
+their own, in 48 minutes. Both passed, the partition on its own bench
+alone, and the record check found every figure within 2% of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_model: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS herschelite: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       20 of 20 items passed, 0 s
+
+6. The kit's extra DRC rules
+============================
+
+The sign-off command's drc with the kit's extra rules was started on this
+run's chip GDS by ``--only drc`` on a scratch copy of
+``signoff/herschelite.toml`` that differs only in ``extra_rules = true``,
+with an output folder of its own. Its rule groups but the first had
+finished after 80 minutes, and the first was still running when this
+record was written, so the extra rules are not judged on release 1.2.
+
+7. Unchecked
 ============
 
-- The kit's extra DRC rules are in section 6, where they ran.
-- The release bars are in section 7.
 - No supply sequence of the I/O cells was simulated, and the fast-corner
   figures at the SRAM clock pins rest on the kit's -55 C views.

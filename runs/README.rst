@@ -266,3 +266,13 @@ decided something.
      - 0 (router)
      - not judged
      - ``39_gated_chip_trials.rst``
+   * - 40
+     - both
+     - release 1.2: make signoff from an empty build folder, release bars on both levels, the kit's extra DRC rules on the chip
+     - +1.538 chip, +3.108 ``tx_model`` (sign-off); +1.407 flat with the fill
+     - 0
+     - +0.056 chip, +0.046 ``tx_model`` (fast), sign-off; +0.051 flat with the fill
+     - 3 tracks on 3 edges (chip)
+     - 0
+     - 0.623 chip, 0.138 ``tx_model``
+     - ``40_release_1_2.rst``

@@ -23,7 +23,7 @@ Three releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
-| 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both (section Release 1.2) | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
+| 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
 | 1.0 | 0x10 | 3d5a004 | 32 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | the first release |
 
@@ -35,7 +35,9 @@ steps in 69 minutes: SIGNOFF PASS at `tx_model` (29 checks) and at
 `herschelite` (30 checks) in the func, shift, bist and capture modes at
 every corner, with the chip's new goal of at most 17.9 mW of workload
 power, and every check of the project's own. `make release` then
-RELEASE_BARS_LINE. The commits after 538f008 change only documents and run
+passed the sign-off command's release bars at both levels (run 40): SIGNOFF
+PASS at `tx_model` (30 checks, on its own bench alone) and at `herschelite`
+(31 checks). The commits after 538f008 change only documents and run
 records.
 
 Release 1.2 keeps revision 0x11's function and bench (VERSION 0x11). The
@@ -78,9 +80,9 @@ for 1.0 and 1.1, both releases have it.
 | Emitted packets against the model | byte-identical | every packet of every bench run, on RTL and netlists | the same, on the twelve runs of the locked bench | sign-off bench and gatesim |
 | Cells | about 32,000 | 30,291 at synthesis (24,965 chip, 5,326 `tx_model`) | 30,693 at synthesis (25,367 chip, 5,326 `tx_model`); 34,836 placed in the chip with 425 spare and tie cells | sign-off size and placement |
 | Full scan | every flip-flop on a chain | release 1.1 left the IRQ_ACTIVE_LOW flip-flop off the chains | 5,593 chip and 1,355 partition flip-flops on eight chains, none off | own scan shift check |
-| DRC, LVS | clean, no waiver | clean at both levels, with the fill; 807 Pad.fR markers noted | clean at both levels, with the fill; EXTRA_DRC_LINE | sign-off drc and lvs |
+| DRC, LVS | clean, no waiver | clean at both levels, with the fill; 807 Pad.fR markers noted | clean at both levels, with the fill; the same 807 Pad.fR markers noted | sign-off drc and lvs |
 | Mutants at a release | 85% of 30, 70% of 20 in control logic | chip 28 of 30 and 17 of 20; `tx_model` 26 of 30 and 18 of 20 | chip 29 of 30 and 16 of 20; `tx_model` 26 of 30 and 18 of 20 | sign-off mutants |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS and release bars (runs 32 and 36) | SIGNOFF PASS at both levels and RELEASE_SHORT | runs 40 and 41 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS and release bars (runs 32 and 36) | SIGNOFF PASS and release bars at both levels | run 40 |
 
 The workload power splits as below at the slow corner, in mW, with the
 partition counted at its own run's figure. The plan (section 14.5) gives
@@ -210,7 +212,13 @@ reserve and the metal-only procedure of the plan's section 12.
   every one of the markers comes from the kit's I/O cells paired with the
   flow's bond pad. The kit's own bond pad cell trips it against the same
   I/O cells, so the bond pads stay as placed (run 29).
-- EXTRA_DRC_OPEN
+- The chip configurations leave the kit's extra DRC rules out, as a
+  release of over 10,000 cells does. A run of the sign-off command's drc
+  with those rules on release 1.2's chip, from a scratch configuration
+  that differs only in that setting, was started after the sign-off run
+  and had not ended when this release was recorded (run 40); the rules
+  passed on release 1.0's chip (run 37). The partition's own sign-off runs
+  them on every run, and its layout is unchanged.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
