@@ -154,12 +154,16 @@ alone, and the record check found every figure within 2% of
 6. The kit's extra DRC rules
 ============================
 
-The sign-off command's drc with the kit's extra rules was started on this
-run's chip GDS by ``--only drc`` on a scratch copy of
-``signoff/herschelite.toml`` that differs only in ``extra_rules = true``,
-with an output folder of its own. Its rule groups but the first had
-finished after 80 minutes, and the first was still running when this
-record was written, so the extra rules are not judged on release 1.2.
+The sign-off command's drc with the kit's extra rules ran on this run's
+chip GDS by ``--only drc`` on a scratch copy of ``signoff/herschelite.toml``
+that differs only in ``extra_rules = true``, with an output folder of its
+own, beside the release bars, in 82 minutes. It passed, with the same 807
+Pad.fR markers noted and not counted.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4929 s
+   note: not counted: 807 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 7. Unchecked
 ============

@@ -80,7 +80,7 @@ for 1.0 and 1.1, both releases have it.
 | Emitted packets against the model | byte-identical | every packet of every bench run, on RTL and netlists | the same, on the twelve runs of the locked bench | sign-off bench and gatesim |
 | Cells | about 32,000 | 30,291 at synthesis (24,965 chip, 5,326 `tx_model`) | 30,693 at synthesis (25,367 chip, 5,326 `tx_model`); 34,836 placed in the chip with 425 spare and tie cells | sign-off size and placement |
 | Full scan | every flip-flop on a chain | release 1.1 left the IRQ_ACTIVE_LOW flip-flop off the chains | 5,593 chip and 1,355 partition flip-flops on eight chains, none off | own scan shift check |
-| DRC, LVS | clean, no waiver | clean at both levels, with the fill; 807 Pad.fR markers noted | clean at both levels, with the fill; the same 807 Pad.fR markers noted | sign-off drc and lvs |
+| DRC, LVS | clean, no waiver | clean at both levels, with the fill; 807 Pad.fR markers noted | clean at both levels, with the fill; the same 807 Pad.fR markers noted; the kit's extra rules passed once on the chip | sign-off drc and lvs |
 | Mutants at a release | 85% of 30, 70% of 20 in control logic | chip 28 of 30 and 17 of 20; `tx_model` 26 of 30 and 18 of 20 | chip 29 of 30 and 16 of 20; `tx_model` 26 of 30 and 18 of 20 | sign-off mutants |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS and release bars (runs 32 and 36) | SIGNOFF PASS and release bars at both levels | run 40 |
 
@@ -213,12 +213,10 @@ reserve and the metal-only procedure of the plan's section 12.
   flow's bond pad. The kit's own bond pad cell trips it against the same
   I/O cells, so the bond pads stay as placed (run 29).
 - The chip configurations leave the kit's extra DRC rules out, as a
-  release of over 10,000 cells does. A run of the sign-off command's drc
-  with those rules on release 1.2's chip, from a scratch configuration
-  that differs only in that setting, was started after the sign-off run
-  and had not ended when this release was recorded (run 40); the rules
-  passed on release 1.0's chip (run 37). The partition's own sign-off runs
-  them on every run, and its layout is unchanged.
+  release of over 10,000 cells does. They were run once by the sign-off
+  command on release 1.2's chip, from a scratch configuration that differs
+  only in that setting, and passed (run 40). The partition's own sign-off
+  runs them on every run.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
