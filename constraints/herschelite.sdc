@@ -8,7 +8,10 @@
 if {![info exists constraint_mode]} {
   set constraint_mode func
 }
-set core_period 11.76
+# The 85 MHz grade's period, unless a grade's file has set its own
+if {![info exists core_period]} {
+  set core_period 11.76
+}
 set test_period 50.0
 
 # ----------------------------------------------------------------------------

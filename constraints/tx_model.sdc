@@ -30,10 +30,14 @@ if {![info exists constraint_mode]} {
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
+# The 85 MHz grade's period, unless a grade's file has set its own
+if {![info exists core_period]} {
+  set core_period 11.76
+}
 if {$constraint_mode eq "shift"} {
   set period 50.0
 } else {
-  set period 11.76
+  set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]

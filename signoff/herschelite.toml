@@ -1,5 +1,5 @@
 # ============================================================================
-# herschelite.toml : sign-off of the chip level
+# herschelite.toml : sign-off of the chip level, 85 MHz grade
 # ============================================================================
 
 include  = ["signoff/herschelite.limits.toml", "signoff/herschelite_logic.toml"]
@@ -17,6 +17,24 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 synth = "build/synth/herschelite/herschelite.v"
 def   = "build/herschelite/filled.def"
 gds   = "build/herschelite/final.gds"
+
+# Modes
+# Shift and capture run at the tester's 50 ns in both grades.
+[[mode]]
+name = "func"
+sdc  = ["constraints/herschelite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/herschelite_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/herschelite_bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/herschelite_capture.sdc"]
 
 # Pad views by corner
 [[corner]]
@@ -59,17 +77,21 @@ reason = "the pads drive the specification's 10 pF board load, above their Liber
 # The workload run of the chip bench gives the activity. The supplies are
 # fed at the core supply pads.
 # The specification's power and IR targets stand at the slow corner. A
-# second run with -D power_corner=typ_1p20V_25C gives the typical power.
+# second run with -D power_corner=typ_1p20V_25C gives the typical power,
+# and a third with -D power_workload=test=bist -D power_mode=bist the drop
+# and current of at-speed BIST.
 [vars]
-power_corner = "slow_1p08V_125C"
+power_corner   = "slow_1p08V_125C"
+power_workload = "test=workload"
+power_mode     = "func"
 
 [power]
-workload = "test=workload"
-mode     = "func"
+workload = "$power_workload"
+mode     = "$power_mode"
 corner   = "$power_corner"
 
-# Release 1.2 cuts the workload power by a fifth from release 1.1's
-# 22.41 mW at the slow corner, tx_model included.
+# Release 1.2 cut the workload power by a fifth from release 1.1's
+# 22.41 mW at the slow corner, tx_model included, and each grade keeps it.
 [[goal]]
 figure = "power_mw"
 max    = 17.9

@@ -1,23 +1,6 @@
 # ============================================================================
-# herschelite_logic.toml : chip modes, crossings and inserted logic
+# herschelite_logic.toml : chip crossings and inserted logic, both grades
 # ============================================================================
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/herschelite_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/herschelite_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/herschelite_bist.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/herschelite_capture.sdc"]
 
 # Scan
 [[inserted]]
