@@ -146,10 +146,13 @@ set_multicycle_path -setup -start 3 -from [get_clocks clk] -to [get_clocks ts_ou
 set_multicycle_path -hold  -start 3 -from [get_clocks clk] -to [get_clocks ts_out_clk]
 
 # The forwarded clock's port is the source of ts_out_clk, so this delay
-# makes no check of its own. It keeps the port constrained, and the
-# board-timing sheet gives the clock's delay to its pin. The data, launched
-# one core period after the divider edge, trail it.
-set_output_delay -clock clk 0.0 [get_ports ts_out_clk]
+# only keeps the port constrained. The receiver needs each bit's window at
+# the pins against the forwarded edge, which the budgets above check. The
+# bits that follow an edge are launched one core period after it, so the
+# edge may reach its pin up to two core periods after its clk edge. The
+# board-timing sheet gives the clock's delay to its pin.
+set_output_delay -clock clk -max [expr {-$core_period}] [get_ports ts_out_clk]
+set_output_delay -clock clk -min 0.0 [get_ports ts_out_clk]
 
 # ----------------------------------------------------------------------------
 # SPI
