@@ -82,6 +82,19 @@ FLAT_SPEF = CHECK_SPEF_slow="- $(FILL_SPEF)/herschelite/$(CHIP_SLOW).spef u_tx_m
             CHECK_SPEF_fast="- $(FILL_SPEF)/herschelite/$(CHIP_FAST).spef u_tx_model $(FILL_SPEF)/tx_model/$(CHIP_FAST).spef"
 
 # ----------------------------------------------------------------------------
+# 100 MHz grade
+# ----------------------------------------------------------------------------
+# The grade shares the layout, so its flat timing reads the same filled
+# parasitics with its own runs' netlists and its own func and bist
+# constraints. Shift and capture run at the tester's period in both grades.
+CHIP_TOP_100   = $(SIGNOFF_OUT)/herschelite_100
+CHIP_BLOCK_100 = $(SIGNOFF_OUT)/tx_model_100
+
+FLAT_100 = CHECK_NETLISTS="$(CHIP_TOP_100)/layout/final.v $(CHIP_BLOCK_100)/layout/final.v" \
+           CHECK_SDC=constraints/herschelite_100_func.sdc \
+           CHECK_MODES="func constraints/herschelite_100_func.sdc shift constraints/herschelite_shift.sdc bist constraints/herschelite_100_bist.sdc capture constraints/herschelite_capture.sdc"
+
+# ----------------------------------------------------------------------------
 # Bad inputs, written by tests/checks_bad/make_cases.py
 # ----------------------------------------------------------------------------
 BAD      = $(CHECKS_BUILD)/bad
@@ -107,9 +120,10 @@ expect = status=$$?; \
 
 .PHONY: checks checks-bad check-cases \
         check-reset check-reset-bad check-clock check-clock-bad check-parasitics check-parasitics-bad \
-        check-flat check-flat-bad check-current check-current-bad
+        check-flat check-flat-100 check-flat-bad check-current check-current-100 check-current-bist \
+        check-current-bad
 
-checks: check-reset check-clock check-flat check-current
+checks: check-reset check-clock check-flat check-flat-100 check-current check-current-100 check-current-bist
 checks-bad: check-reset-bad check-clock-bad check-parasitics-bad check-flat-bad check-current-bad
 
 check-cases:
@@ -160,9 +174,14 @@ check-parasitics-bad:
 # ----------------------------------------------------------------------------
 # Flat timing of both levels
 # ----------------------------------------------------------------------------
-# Both levels are timed on the parasitics of their filled layouts.
+# Both levels are timed on the parasitics of their filled layouts, once at
+# each grade.
 check-flat: check-parasitics
 	@cd $(CHECKS_ROOT) && env $(CHIP_ENV) $(FLAT_SPEF) CHECK_OUT=$(CHECKS_BUILD)/flat \
+	  $(CHECK_TOOL) -exit -no_init scripts/flat_timing.tcl
+
+check-flat-100: check-parasitics
+	@cd $(CHECKS_ROOT) && env $(CHIP_ENV) $(FLAT_SPEF) $(FLAT_100) CHECK_OUT=$(CHECKS_BUILD)/flat_100 \
 	  $(CHECK_TOOL) -exit -no_init scripts/flat_timing.tcl
 
 check-flat-bad: check-cases
@@ -177,11 +196,26 @@ check-flat-bad: check-cases
 # ----------------------------------------------------------------------------
 # Current density of the supply rails, each level with its own analysis
 # ----------------------------------------------------------------------------
+# A run folder's rail currents against its own routed DEF, with the LEFs
+# given beyond the kit's
+current_density = $(PYTHON) $(CHECKS_ROOT)/scripts/current_density.py --def $(1)/layout/final.def \
+  $(foreach lef,$(CHECK_LEFS) $(2),--lef $(lef)) $(1)/ir
+
+# Workload runs of both grades
 check-current:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/current_density.py --def $(CHIP_BLOCK)/layout/final.def \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) $(CHIP_BLOCK)/ir
-	$(PYTHON) $(CHECKS_ROOT)/scripts/current_density.py --def $(CHIP_TOP)/layout/final.def \
-	  $(foreach lef,$(CHECK_LEFS) $(PARTITION_LEF),--lef $(lef)) $(CHIP_TOP)/ir
+	$(call current_density,$(CHIP_BLOCK))
+	$(call current_density,$(CHIP_TOP),$(PARTITION_LEF))
+
+check-current-100:
+	$(call current_density,$(CHIP_BLOCK_100))
+	$(call current_density,$(CHIP_TOP_100),$(PARTITION_LEF))
+
+# At-speed BIST runs of every level
+check-current-bist:
+	$(call current_density,$(SIGNOFF_OUT)/tx_model.bist)
+	$(call current_density,$(SIGNOFF_OUT)/herschelite.bist,$(PARTITION_LEF))
+	$(call current_density,$(SIGNOFF_OUT)/tx_model_100.bist)
+	$(call current_density,$(SIGNOFF_OUT)/herschelite_100.bist,$(PARTITION_LEF))
 
 check-current-bad: check-cases
 	@$(PYTHON) $(CHECKS_ROOT)/scripts/current_density.py --def $(BAD)/current/rail.def \
