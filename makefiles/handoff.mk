@@ -6,7 +6,7 @@ HANDOFF_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_SIGNOFF  := $(HANDOFF_ROOT)/build/signoff
 HANDOFF_VIEWS    := $(HANDOFF_ROOT)/build/tx_model/views
 
-HANDOFF_RELEASE    ?= 1.2
+HANDOFF_RELEASE    ?= 1.3
 HANDOFF_DIR        ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_CHIP_RUN   ?= herschelite
 HANDOFF_CHIP_VIEWS ?= $(HANDOFF_ROOT)/build/herschelite/views
@@ -18,6 +18,15 @@ HANDOFF_MISSING    := $(HANDOFF_DIR)/missing.txt
 HANDOFF_LEVELS  := tx_model herschelite
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift bist
+
+# Both speed grades share one layout, so GDS, LEF, Liberty, netlists and
+# parasitics are handed off once. Constraints and verdicts come from the
+# sign-off configuration of each level at each grade.
+HANDOFF_CONFIGS := tx_model herschelite tx_model_100 herschelite_100
+handoff_grade.tx_model        = 85 MHz
+handoff_grade.herschelite     = 85 MHz
+handoff_grade.tx_model_100    = 100 MHz
+handoff_grade.herschelite_100 = 100 MHz
 HANDOFF_COMMIT  := $(shell cd $(HANDOFF_ROOT) && git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell cd $(HANDOFF_ROOT) && git diff --quiet HEAD -- . ':!doc' ':!runs' 2>/dev/null || echo "+modified")
 
 # The partition's timing views are named by corner role in the build.
@@ -64,18 +73,46 @@ handoff_inline = BEGIN { root = "$(HANDOFF_ROOT)" } \
     close(file); next } \
   { print }
 
-handoff_sdc = source=$(HANDOFF_ROOT)/constraints/$(1)_$(2).sdc; \
+# One mode of a configuration: configuration, mode, constraint file
+handoff_sdc = source=$(HANDOFF_ROOT)/$(3); \
   target=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc; \
   if [ ! -f $$source ]; then \
     echo "handoff: sdc/$(1)_$(2).sdc is missing: no $$source" | tee -a $(HANDOFF_MISSING); \
-  elif { echo "\# Hand-off copy of constraints/$(1)_$(2).sdc with the constraint body it sources written in place"; \
+  elif { echo "\# Hand-off copy of $(3) for $(1) ($(handoff_grade.$(1)) grade), with the constraint body it sources written in place"; \
          awk '$(handoff_inline)' $$source; } > $$target; then \
     outside=$$(grep -o '^[[:space:]]*source[[:space:]]*[^[:space:]]*' $$target | awk '{ print $$2 }' | tr '\n' ' '); \
     printf '%-38s %12s  %-44s %-14s %s\n' sdc/$(1)_$(2).sdc $$(stat -c %s $$target) \
-      "$(2) mode constraints$${outside:+ (reads $${outside% })}" $(HANDOFF_COMMIT) $$source >> $(HANDOFF_MANIFEST); \
+      "$(2) mode constraints, $(handoff_grade.$(1))$${outside:+ (reads $${outside% })}" $(HANDOFF_COMMIT) $$source \
+      >> $(HANDOFF_MANIFEST); \
   else \
     echo "handoff: sdc/$(1)_$(2).sdc could not be written from $$source" | tee -a $(HANDOFF_MISSING); \
   fi
+
+# Mode names and constraint files of a sign-off configuration, a line each
+define handoff_modes_text
+import sys, tomllib
+path = sys.argv[1]
+with open(path, "rb") as stream:
+    modes = tomllib.load(stream).get("mode", [])
+for mode in modes:
+    if len(mode.get("sdc", [])) != 1:
+        sys.exit(f"{path}: mode {mode.get('name')} has not exactly one constraint file")
+    print(mode["name"], mode["sdc"][0])
+endef
+export handoff_modes = $(handoff_modes_text)
+
+# Every mode of a configuration, which must hold at least HANDOFF_MODES.
+# Shift and capture share their files between the grades, and each grade
+# still gets a full set under its own names.
+handoff_sdcs = modes=$$($(or $(PYTHON),python3) -c "$$handoff_modes" $(HANDOFF_ROOT)/signoff/$(1).toml) || \
+    echo "handoff: the modes of signoff/$(1).toml cannot be read" | tee -a $(HANDOFF_MISSING); \
+  for mode in $(HANDOFF_MODES); do \
+    printf '%s\n' "$$modes" | grep -q "^$$mode " || \
+      echo "handoff: sdc/$(1)_$$mode.sdc is missing: signoff/$(1).toml has no $$mode mode" | tee -a $(HANDOFF_MISSING); \
+  done; \
+  printf '%s\n' "$$modes" | while read -r mode file; do \
+    if [ -n "$$mode" ]; then $(call handoff_sdc,$(1),$$mode,$$file); fi; \
+  done
 
 # ----------------------------------------------------------------------------
 # Chip views
@@ -112,13 +149,13 @@ views-chip:
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Capture mode is handed off wherever its constraints exist. The manifest
-# ends with the verdict of each level's sign-off run.
+# The manifest ends with the verdict of the sign-off run of each level at
+# each grade.
 .PHONY: handoff
 handoff: views-chip
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc)
-	@echo "Hand-off of release $(HANDOFF_RELEASE)" > $(HANDOFF_MANIFEST)
+	@echo "Hand-off of release $(HANDOFF_RELEASE), one layout at the 85 MHz and 100 MHz grades" > $(HANDOFF_MANIFEST)
 	@printf '%-38s %12s  %-44s %-14s %s\n' File Bytes Contents Commit "Run and source" >> $(HANDOFF_MANIFEST)
 	@$(call handoff_copy,gds/herschelite.gds,$(HANDOFF_GDS),chip layout with seal ring and fill,$(HANDOFF_GDS_STEP))
 	@$(call handoff_copy,gds/tx_model.gds,$(HANDOFF_TX_GDS),partition layout,make final-tx_model)
@@ -136,13 +173,11 @@ handoff: views-chip
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_copy,spef/$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(call handoff_run_dir,$(level))/parasitics/$(corner).spef,\
 	    $(level) parasitics $(corner),signoff run signoff/$(call handoff_run_dir,$(level)).toml);))
-	@$(foreach level,$(HANDOFF_LEVELS),\
-	  $(foreach mode,$(HANDOFF_MODES) $(if $(wildcard $(HANDOFF_ROOT)/constraints/$(level)_capture.sdc),capture),\
-	    $(call handoff_sdc,$(level),$(mode));))
+	@$(foreach config,$(HANDOFF_CONFIGS),$(call handoff_sdcs,$(config));)
 	@if [ -s $(HANDOFF_MISSING) ]; then \
 	  echo "handoff: FAIL, $$(wc -l < $(HANDOFF_MISSING)) files missing, listed in $(HANDOFF_MISSING)"; exit 1; \
 	fi
-	@for level in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run_dir,$(level))); do \
+	@for level in $(foreach config,$(HANDOFF_CONFIGS),$(call handoff_run_dir,$(config))); do \
 	  report=$(HANDOFF_SIGNOFF)/$$level/report.json; \
 	  verdict=$$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' $$report 2>/dev/null | head -1); \
 	  echo "sign-off run $$level: $${verdict:-no verdict}, $$report of $$(date -u -r $$report '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo 'no date')"; \
