@@ -177,27 +177,37 @@ check:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, the partition with its views first, the sign-off
-# command whole on each level, the typical-corner power, the project's own
-# checks on the signed-off layouts, the pad list, board-timing sheet and
-# clock report written from the chip's run, and the hand-off. Every step
-# runs, whatever failed before it, and the run ends non-zero if any step
-# failed. The sign-off command waits for a lock, so that one whole run at a
-# time is in progress on the machine.
+# One layout is signed off at two speed grades, 85 MHz (tx_model and
+# herschelite) and 100 MHz (tx_model_100 and herschelite_100). Every level
+# is built to GDS, the partition with its views first, then the sign-off
+# command runs whole on each configuration, followed by the typical-corner
+# power and the at-speed BIST power and drop. The project's own checks run
+# on the signed-off layouts at both grades, the pad list, both grades'
+# board-timing sheets and the clock report are written, and the hand-off is
+# collected. Every step runs, whatever failed before it, and the run ends
+# non-zero if any step failed. The sign-off command waits for a lock, so
+# that one whole run at a time is in progress on the machine.
 SIGNOFF_LOCK   ?= /var/cache/herschelite/signoff.lock
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 # A comma inside a call's argument would split it, so the list of the
-# typical-corner checks is held in a variable.
-SIGNOFF_TYPICAL_CHECKS := power,ir
+# power and drop checks is held in a variable.
+SIGNOFF_POWER_CHECKS := power,ir
 
-SIGNOFF_STEPS      = build-tx_model build-herschelite signoff-tx_model signoff-herschelite \
-                     power-typ-tx_model power-typ-herschelite check-reset check-clock check-flat check-current \
+# Each chip configuration reads its partition's run of the same grade, so
+# the partition comes first within a grade.
+SIGNOFF_CONFIGS    = tx_model herschelite tx_model_100 herschelite_100
+SIGNOFF_STEPS      = build-tx_model build-herschelite \
+                     $(addprefix signoff-,$(SIGNOFF_CONFIGS)) \
+                     $(addprefix power-typ-,$(SIGNOFF_CONFIGS)) \
+                     $(addprefix bist-,$(SIGNOFF_CONFIGS)) \
+                     check-reset check-clock check-flat check-flat-100 \
+                     check-current check-current-100 check-current-bist \
                      check-scan-tx_model check-scan-herschelite \
                      check-floorplan-tx_model check-floorplan-herschelite \
-                     doc-pads doc-board-timing doc-clock handoff
-SIGNOFF_CONFIGS    = $(LEVELS)
-SIGNOFF_RUNS       = $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix power-typ-,$(SIGNOFF_CONFIGS))
+                     doc-pads doc-board-timing doc-board-timing-100 doc-clock handoff
+SIGNOFF_RUNS       = $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix power-typ-,$(SIGNOFF_CONFIGS)) \
+                     $(addprefix bist-,$(SIGNOFF_CONFIGS))
 SIGNOFF_MAKE_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 
 # Make goals of a step, where they are not the step's own name
@@ -205,6 +215,12 @@ signoff_goals.build-tx_model         = place-tx_model final-tx_model fill-tx_mod
 signoff_goals.build-herschelite      = place-herschelite final-herschelite fill-herschelite
 signoff_goals.check-scan-tx_model    = check-scan-tx_model SCAN_STAGE=signoff
 signoff_goals.check-scan-herschelite = check-scan-herschelite SCAN_STAGE=signoff
+
+# BIST workload of each level's bench
+signoff_bist.tx_model        = test=tx_bist
+signoff_bist.tx_model_100    = test=tx_bist
+signoff_bist.herschelite     = test=bist
+signoff_bist.herschelite_100 = test=bist
 
 signoff_step = echo "=== $(1)"; \
   start=$$SECONDS; \
@@ -214,6 +230,9 @@ signoff_step = echo "=== $(1)"; \
     echo "signoff step $(1): FAIL ($$((SECONDS - start)) s)"; exit 1; \
   fi
 
+signoff_run = mkdir -p $(dir $(SIGNOFF_LOCK)) && \
+  flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)
+
 .PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 $(addprefix signoff-step-,$(SIGNOFF_MAKE_STEPS)): signoff-step-%:
 	@$(call signoff_step,$*,$(MAKE) -S $(or $(signoff_goals.$*),$*))
@@ -221,16 +240,19 @@ $(addprefix signoff-step-,$(SIGNOFF_MAKE_STEPS)): signoff-step-%:
 # These lines name no make, so that make -n prints them rather than
 # starting a sign-off run. The whole runs record their figures in
 # runs/signoff.csv. The specification's power and IR targets stand at the
-# slow corner, where the whole run judges them, and a second run of those
-# checks gives the typical power.
+# slow corner in the workload, where the whole run judges them. A second
+# run of those checks gives the typical power, and a third the power, drop
+# and rail currents of at-speed BIST.
 $(addprefix signoff-step-signoff-,$(SIGNOFF_CONFIGS)): signoff-step-signoff-%:
-	@$(call signoff_step,signoff-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	@$(call signoff_step,signoff-$*,$(call signoff_run,$*) $(SIGNOFF_RECORD))
 
 $(addprefix signoff-step-power-typ-,$(SIGNOFF_CONFIGS)): signoff-step-power-typ-%:
-	@$(call signoff_step,power-typ-$*,mkdir -p $(dir $(SIGNOFF_LOCK)) && \
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TYPICAL_CHECKS) \
-	    -D power_corner=typ_1p20V_25C --out $(BUILD)/signoff/$*.power_typ)
+	@$(call signoff_step,power-typ-$*,$(call signoff_run,$*) --only $(SIGNOFF_POWER_CHECKS) \
+	  -D power_corner=typ_1p20V_25C --out $(BUILD)/signoff/$*.power_typ)
+
+$(addprefix signoff-step-bist-,$(SIGNOFF_CONFIGS)): signoff-step-bist-%:
+	@$(call signoff_step,bist-$*,$(call signoff_run,$*) --only $(SIGNOFF_POWER_CHECKS) \
+	  -D power_workload=$(signoff_bist.$*) -D power_mode=bist --out $(BUILD)/signoff/$*.bist)
 
 # The steps run one at a time, and -k carries on past a failed one. The
 # summary counts the step lines, and a make failure without one still fails.
@@ -280,6 +302,11 @@ help:
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
-	@echo "  signoff     both levels to GDS, the sign-off command, the own checks, the sheets and the hand-off"
-	@echo "  release     the sign-off command's release bars on both levels (RELEASE_CONFIGS), after make signoff"
-	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff"
+	@echo "  check-flat check-flat-100  flat timing of both levels at 85 and 100 MHz, on the filled parasitics"
+	@echo "  check-current check-current-100 check-current-bist  rail current density of the workload"
+	@echo "              runs at each grade and of the at-speed BIST runs"
+	@echo "  doc-board-timing doc-board-timing-100  board-timing sheet of each grade"
+	@echo "  signoff     both levels to GDS, the sign-off command on $(SIGNOFF_CONFIGS),"
+	@echo "              their typical and BIST power, the own checks, the sheets and the hand-off"
+	@echo "  release     the sign-off command's release bars on $(RELEASE_CONFIGS), after make signoff"
+	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and each grade's SDC into build/handoff"

@@ -249,12 +249,15 @@ floorplan and scan check, the scan shift, the equivalence check and the
 early sign-off runs, and ends with a line of passed and failed steps. Other
 targets are listed by `make help`.
 
-`make signoff` takes both levels to GDS, runs the sign-off command whole
-on each with `--record`, runs the power and IR checks again at the typical
-corner, runs the project's own checks on the signed-off layouts,
-regenerates the pad list, board-timing sheet and clock report in `doc/`
-and collects the hand-off into `build/handoff`. It ends with a count of
-passed and failed steps. `make release` then applies the sign-off
+`make signoff` takes both levels to GDS and signs the one layout off at
+both speed grades: the sign-off command runs whole with `--record` on
+`tx_model` and `herschelite` at 85 MHz and on `tx_model_100` and
+`herschelite_100` at 100 MHz, then runs the power and IR checks of each
+again at the typical corner and in at-speed BIST. It runs the project's
+own checks on the signed-off layouts, with flat timing and current
+density at both grades, regenerates the pad list, the board-timing sheet
+of each grade and the clock report in `doc/`, and collects the hand-off
+into `build/handoff`. It ends with a count of passed and failed steps. `make release` then applies the sign-off
 command's release bars to both levels, `make picture` draws the layout
 picture, and `make pad-rule-probe` runs the kit's pad rules on its pad
 pairs alone (run 29). `build/` holds every generated file and may be a
