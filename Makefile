@@ -273,16 +273,19 @@ signoff:
 	  printf 'signoff: %d passed, %d failed\n' $$passed $$failed; \
 	  [ $$failed -eq 0 ]; }
 
-# Release: the release bars on both levels, after a make signoff, in
-# folders of their own so that the sign-off runs' reports stay in place.
-RELEASE_CONFIGS ?= $(LEVELS)
+# Release: the release bars on every configuration, after a make signoff,
+# in folders of their own so that the sign-off runs' reports stay in place.
+# The two grades could overlap, since no two runs share a folder and each
+# chip run reads its partition's run from make signoff rather than from
+# here, but they go one at a time under the sign-off lock, because a whole
+# run of the chip takes the machine's cores for most of an hour.
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 
 .PHONY: release
 release:
 	@status=0; \
 	for level in $(RELEASE_CONFIGS); do \
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release \
-	    --out $(BUILD)/release/$$level || status=1; \
+	  $(call signoff_run,$$level) --release --out $(BUILD)/release/$$level || status=1; \
 	done; exit $$status
 
 # Picture of the routed chip for the README, about 500 pixels wide

@@ -254,14 +254,16 @@ both speed grades: the sign-off command runs whole with `--record` on
 `tx_model` and `herschelite` at 85 MHz and on `tx_model_100` and
 `herschelite_100` at 100 MHz, then runs the power and IR checks of each
 again at the typical corner and in at-speed BIST. It runs the project's
-own checks on the signed-off layouts, with flat timing and current
-density at both grades, regenerates the pad list, the board-timing sheet
-of each grade and the clock report in `doc/`, and collects the hand-off
-into `build/handoff`. It ends with a count of passed and failed steps. `make release` then applies the sign-off
-command's release bars to both levels, `make picture` draws the layout
-picture, and `make pad-rule-probe` runs the kit's pad rules on its pad
-pairs alone (run 29). `build/` holds every generated file and may be a
-link to a larger disk.
+own checks on the signed-off layouts, with flat timing and current density
+at both grades, regenerates the pad list, the board-timing sheet of each
+grade and the clock report in `doc/`, and collects the hand-off into
+`build/handoff`. It ends with a count of passed and failed steps.
+
+`make release` then applies the sign-off command's release bars to all
+four configurations, `make picture` draws the layout picture, and
+`make pad-rule-probe` runs the kit's pad rules on its pad pairs alone
+(run 29). `build/` holds every generated file and may be a link to a
+larger disk.
 
 ## Tools
 
