@@ -49,6 +49,11 @@ step model python3 -m pytest model -q -p no:cacheprovider
 step signoff-herschelite signoff_step signoff/herschelite.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-herschelite
 step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-tx_model
 
+# The 100 MHz grade: lock, design and the bench at 10 ns, without mutants or
+# coverage, which the 85 MHz runs give for the same RTL
+step signoff-herschelite_100 signoff_step signoff/herschelite_100.toml --only lock,design,bench --out build/ci/signoff-herschelite_100
+step signoff-tx_model_100 signoff_step signoff/tx_model_100.toml --only lock,design,bench --out build/ci/signoff-tx_model_100
+
 # Four-state reset simulation and its bad inputs
 step reset-sim make check-reset check-reset-bad
 
@@ -67,9 +72,12 @@ step scan make check-scan-tx_model check-scan-herschelite check-scan-bad
 # Equivalence of the partition's placed netlist with the RTL, and a bad input
 step equiv-tx_model make equiv-tx_model equiv-bad-tx_model
 
-# Constraints and taps of each level before routing
+# Constraints and taps of each level at both grades before routing, on the
+# one placement
 step early-tx_model signoff_step signoff/tx_model.toml --early build/tx_model/placed.def --out build/ci/early-tx_model
 step early-herschelite signoff_step signoff/herschelite.toml --early build/herschelite/placed.def --out build/ci/early-herschelite
+step early-tx_model_100 signoff_step signoff/tx_model_100.toml --early build/tx_model/placed.def --out build/ci/early-tx_model_100
+step early-herschelite_100 signoff_step signoff/herschelite_100.toml --early build/herschelite/placed.def --out build/ci/early-herschelite_100
 
 # ----------------------------------------------------------------------------
 # Verdict

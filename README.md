@@ -243,11 +243,12 @@ make check
 ```
 
 It runs the model's self-checks, the sign-off command's lock, design,
-bench, mutant and coverage checks on both levels, the four-state reset
-simulation, both levels through placement with the placement checks, the
-floorplan and scan check, the scan shift, the equivalence check and the
-early sign-off runs, and ends with a line of passed and failed steps. Other
-targets are listed by `make help`.
+bench, mutant and coverage checks on both levels and its lock, design and
+bench checks on the 100 MHz levels, the four-state reset simulation, both
+levels through placement with the placement checks, the floorplan and scan
+check, the scan shift, the equivalence check and the early sign-off runs
+of all four configurations on the placed layouts, and ends with a line of
+passed and failed steps. Other targets are listed by `make help`.
 
 `make signoff` takes both levels to GDS and signs the one layout off at
 both speed grades: the sign-off command runs whole with `--record` on
