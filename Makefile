@@ -313,3 +313,4 @@ help:
 	@echo "              their typical and BIST power, the own checks, the sheets and the hand-off"
 	@echo "  release     the sign-off command's release bars on $(RELEASE_CONFIGS), after make signoff"
 	@echo "  handoff     GDS, LEF, Liberty, netlists, SPEF and each grade's SDC into build/handoff"
+	@echo "  handoff-bad the hand-off of a missing configuration and of a missing mode, which must fail"

@@ -185,3 +185,25 @@ handoff: views-chip
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF_MANIFEST)
 	@echo "handoff: $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Failing case
+# ----------------------------------------------------------------------------
+# A hand-off of a configuration that does not exist, and of the partition
+# asked for a capture mode that it does not have, must fail with both named.
+HANDOFF_BAD := $(HANDOFF_ROOT)/build/handoff_bad
+
+.PHONY: handoff-bad
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD) $(HANDOFF_BAD).log
+	@$(MAKE) --no-print-directory -o views-chip handoff HANDOFF_DIR=$(HANDOFF_BAD) \
+	  HANDOFF_CONFIGS="tx_model no_such_level" HANDOFF_MODES="func shift bist capture" \
+	  > $(HANDOFF_BAD).log 2>&1; \
+	status=$$?; grep '^handoff:' $(HANDOFF_BAD).log; \
+	if [ $$status -eq 0 ]; then echo "handoff-bad: the hand-off passed"; exit 1; fi; \
+	for line in "the modes of signoff/no_such_level.toml cannot be read" \
+	            "sdc/tx_model_capture.sdc is missing: signoff/tx_model.toml has no capture mode"; do \
+	  grep -qF "handoff: $$line" $(HANDOFF_BAD).log || { echo "handoff-bad: no '$$line'"; exit 1; }; \
+	done; \
+	echo "handoff-bad: failed as it must"
+	@rm -rf $(HANDOFF_BAD)
