@@ -250,8 +250,9 @@ $(addprefix signoff-step-power-typ-,$(SIGNOFF_CONFIGS)): signoff-step-power-typ-
 	@$(call signoff_step,power-typ-$*,$(call signoff_run,$*) --only $(SIGNOFF_POWER_CHECKS) \
 	  -D power_corner=typ_1p20V_25C --out $(BUILD)/signoff/$*.power_typ)
 
+# The BIST run's configuration adds a window around the March passes.
 $(addprefix signoff-step-bist-,$(SIGNOFF_CONFIGS)): signoff-step-bist-%:
-	@$(call signoff_step,bist-$*,$(call signoff_run,$*) --only $(SIGNOFF_POWER_CHECKS) \
+	@$(call signoff_step,bist-$*,$(call signoff_run,$*_bist_power) --only $(SIGNOFF_POWER_CHECKS) \
 	  -D power_workload=$(signoff_bist.$*) -D power_mode=bist --out $(BUILD)/signoff/$*.bist)
 
 # The steps run one at a time, and -k carries on past a failed one. The
