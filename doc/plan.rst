@@ -1494,3 +1494,232 @@ reach further, while the clock network's power falls, because most of the
 wire now lies behind gates that are closed on most cycles. The clock
 report (Herschelite-MHPP clock report) gives the insertion delay and skew
 of each register group and macro.
+
+15. Speed grade of 100 MHz
+==========================
+
+From release 1.3 the part is offered in two grades from one die: the
+specification's 85 MHz and a 100 MHz grade for boards that clock the part
+from a distributed 100 MHz reference. Function, registers, testbench and
+VERSION (0x11) are those of release 1.2. The output rate follows the
+main-service input, so nothing in the stream depends on the core clock,
+and a frame still encodes in about 11,740 cycles, 117 us at 100 MHz.
+
+Each grade is a sign-off level of its own on the same netlists, DEFs and
+GDS, as the table below gives. The layout flow closes at 10.0 ns, and the
+85 MHz levels sign the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` in func and bist
+     - ``ts_out_clk``
+     - Constraints of func and bist
+   * - ``tx_model``, ``herschelite``
+     - 11.76 ns
+     - 47.04 ns
+     - ``*_func.sdc``, ``*_bist.sdc``
+   * - ``tx_model_100``, ``herschelite_100``
+     - 10.0 ns
+     - 40.0 ns
+     - ``*_100_func.sdc``, ``*_100_bist.sdc``
+
+Shift and capture run at the tester's 50 ns in both grades and share their
+constraints. Every other limit (uncertainty, port budgets, corners, drop
+share, layers, die and the encode budget of 25,500 cycles) is the same at
+both grades. The bench runs at each grade's period, so each grade's
+workload gives its own activity and power, and the chip's 100 MHz level
+counts the partition at its own 100 MHz run.
+
+15.1 Release 1.2 at 10 ns
+-------------------------
+
+Release 1.2's layout (run 40) was timed at 10 ns by the sign-off command's
+slack check, with the 100 MHz constraints, before any change. The table
+below gives the worst slack in each mode at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - func
+     - -0.222
+     - +0.219
+     - +0.063
+   * - bist
+     - -0.222
+     - +0.219
+     - +0.063
+   * - shift
+     - +18.268
+     - +0.219
+     - +0.056
+   * - capture
+     - +19.432
+     - +0.219
+     - +0.056
+
+The partition passes at 10 ns as it stands, with +1.348 ns of setup and
++0.046 ns of hold. At the chip 144 endpoints miss, by 10.25 ns in all. All
+but one are frame-store reads (11, 33, 64 and 35 of the 64 read-data bits
+of the four macros), and the worst is ``u_fs2`` at -0.222 ns. The other is
+the clock-gate enable of lane 0, which the core reset synchronizer drives
+through a 25-buffer fan-out tree, at -0.086 ns. The next paths lie inside
+the column lanes at +0.136 ns and above, and ``irq`` and ``status`` keep
++0.570 and +0.658 ns against their 1.0 ns board setup at the pin. The
+output TS keeps +8.30 ns against the forwarded clock.
+
+15.2 Frame-store read
+---------------------
+
+No logic stands between a frame-store macro's read-data pin and its
+capture register, so the read is set by the macro's access, the capture
+register's setup and the clocks of both. The budget below is read from the
+worst path of release 1.2 at 10 ns (``u_fs2``, bit 53) at the slow corner.
+The macro clock pin sees a slew of 47 ps and the read-data pin about
+14 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - Period less setup uncertainty
+     - 9.650
+   * - Access, 9.050 ns with the 5% late derate
+     - -9.503
+   * - Wire and two repair inverters to the capture register
+     - -0.106
+   * - Setup of the capture scan flop (``sg13g2_sdfrbpq_1``)
+     - -0.307
+   * - Clock variation after common-path removal, with no advance
+     - -0.05
+   * - Coupling to the density fill, an estimate
+     - -0.10
+   * - Left before the macro clock advance
+     - -0.42
+
+Release 1.2 clocks each macro 0.10 to 0.25 ns ahead of the mean of all
+the registers around it, which stand on both sides of the macro. The
+capture registers of a frame-store macro span up to 0.11 ns, and the
+macro's clock pin led the earliest of them by only 0.06 ns (``u_fs2``) to
+0.19 ns (``u_fs0``), so the read saw little of the advance. From release
+1.3 each frame-store macro is clocked 0.45 to 0.55 ns ahead of its earliest
+capture register (line T1), measured from that register and not from a
+mean, which leaves about +0.05 to +0.10 ns on the read.
+
+The advance costs setup at the macro's inputs one for one. Their worst
+setup slack at 10 ns is +0.93 ns (``u_fs0`` write enable), so it keeps
+about +0.4 ns, while the macro inputs' hold, which the SRAMs ask 1.05 to
+1.11 ns of at the slow corner, gains the same amount. In BIST the macro
+inputs keep +5.16 ns.
+
+15.3 Skew with the advance
+--------------------------
+
+The skew limit of 0.7 ns counts the macro clock pins. Release 1.2 reaches
+every sink between 2.349 ns (the group memory ``u_gm1``) and 2.772 ns (a
+frame-store capture register) at the slow corner, 0.423 ns apart. With
+the frame-store pins moved ahead of their capture registers, the earliest
+sink becomes a frame-store clock pin, and the skew is budgeted as the
+latest sink of both levels against it, as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Earliest frame-store capture register, release 1.2
+     - 2.660
+   * - Advance, at most
+     - 0.55
+   * - Earliest frame-store clock pin
+     - 2.11
+   * - Latest sink, release 1.2
+     - 2.772
+   * - Skew, an estimate
+     - 0.66
+
+The group memory and SCCC clock pins keep their hold advance of up to
+0.25 ns, and the rest of the tree stays as built for power (section 14),
+so the clock network's power of release 1.2 (1.74 mW at 85 MHz) is kept.
+After the macro taps, any leaf whose latest load trails the earliest
+frame-store pin by more than 0.58 ns on the placement estimate is fed
+higher up the tree, far enough to bring that load inside and no further
+(line T3). The 0.12 ns left below the limit covers the routed layout,
+whose leads read up to 0.1 ns longer than the estimate.
+
+15.4 Ports at 100 MHz
+---------------------
+
+``irq`` and ``status`` are timed against ``clk`` at its pin with a 1.0 ns
+board setup, so their margin falls with the period, from 2.33 ns at
+85 MHz to 0.57 ns at 100 MHz (section 15.1), and needs no change. The
+output TS keeps about 8.3 ns against the forwarded clock, and the TS and
+SPI inputs are timed against their own clocks, which do not change.
+
+The forwarded clock ``ts_out_clk`` is the source of its own generated
+clock, and its port is bounded against ``clk`` only to keep it
+constrained. Release 1.2 bounded it at 0 ns after the next ``clk`` edge,
+which the project's flat timing reads as +1.41 ns at 11.76 ns and about
+-0.35 ns at 10 ns, because divider insertion, clock-to-output and the
+16 mA pad into 10 pF take 8.65 to 9.60 ns at the slow corner. That bound
+is no board budget. The receiver samples the output TS on the forwarded
+edge at the pins and needs each bit 20 ns before that edge and 0 ns after
+it, which the port budgets against the pin check. The data registers load
+one core period after the divider's edge, so a bit changes at its pin
+``T + d_data`` after the edge that the forwarded clock carries, while that
+edge reaches its pin ``d_clock`` after it. The receiver's hold therefore
+needs ``d_clock <= T + d_data``, with ``d_data`` the bit's own delay from
+the same tree to its pin, which the hold check of the output budget
+measures at the fast and slow corners. From release 1.3 the port's own
+bound is one core period later (``d_clock <= 2T`` less uncertainty, line
+T5). It keeps the port constrained without holding the clock path to a
+period that the receiver does not ask for, and the divider stays where
+it is.
+
+15.5 Changes
+------------
+
+The table below lists each change with its estimate and the figure
+measured on the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+     - Estimate
+     - Measured
+   * - T1
+     - Frame-store clock pins 0.45 to 0.55 ns ahead of their earliest
+       capture register
+     - read +0.05 to +0.10 ns at 10 ns
+     - to be measured
+   * - T2
+     - Layout flow at 10 ns, so that synthesis and repair close the lane
+       enable and the other paths at the grade's period
+     - every other path at or above 0 ns
+     - to be measured
+   * - T3
+     - Late leaves fed higher up the tree where a load trails the
+       earliest frame-store pin by more than 0.58 ns
+     - skew at most about 0.65 ns
+     - to be measured
+   * - T4
+     - Clock taps moved only onto tree nets of six loads or fewer
+     - every leaf keeps one free load
+     - to be measured
+   * - T5
+     - Forwarded clock's own bound one core period later
+     - flat timing positive at ``ts_out_clk``
+     - to be measured
+   * - T6
+     - Static drop and current density on the bench's BIST run at both
+       grades
+     - about 2.2% on VSS against the 2.0% share, an estimate
+     - to be measured
