@@ -235,6 +235,85 @@ if {[info exists env(CLOCK_SHEET_RUN)]} {
     cannot_run "no clock pin is reached by a clock in mode $mode"
   }
 
+  # Registers around each macro
+  # Capture registers are those that a macro's output pins reach, drivers
+  # those that reach its other input pins, through logic and across the
+  # level boundary. Only registers on the macro's own clock are counted.
+  set register_sink [dict create]
+  set macro_sink [dict create]
+  foreach sink $sinks {
+    lassign $sink name kind cell clock insertion
+    if {$kind eq "flop"} {
+      dict set register_sink $cell [list $clock $insertion]
+    } elseif {![dict exists $macro_sink $cell] || $insertion > [lindex [dict get $macro_sink $cell] 1]} {
+      dict set macro_sink $cell [list $clock $insertion]
+    }
+  }
+  set macro_cells [dict create]
+  foreach pin $macro_pins {
+    set cell [get_cells -of_objects $pin]
+    dict set macro_cells [get_full_name $cell] $cell
+  }
+
+  set advance {}
+  dict for {name cell} $macro_cells {
+    if {![dict exists $macro_sink $name]} {
+      cannot_run "no clock reaches the clock pins of $name in mode $mode"
+    }
+    lassign [dict get $macro_sink $name] clock insertion
+    set ref [get_property $cell ref_name]
+    set capture [dict create]
+    set driver [dict create]
+    set foreign 0
+    foreach pin [get_pins -of_objects $cell] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set side capture
+        set ends [get_fanout -from $pin -endpoints_only -flat]
+      } elseif {$direction eq "input"} {
+        set library_pin [get_lib_pins -quiet */$ref/[get_property $pin lib_pin_name]]
+        if {$library_pin ne "" && [get_property $library_pin is_clock]} {
+          continue
+        }
+        set side driver
+        set ends [get_fanin -to $pin -startpoints_only -flat]
+      } else {
+        continue
+      }
+      foreach end $ends {
+        if {[get_property $end is_port]} {
+          continue
+        }
+        set register [get_full_name [get_cells -of_objects $end]]
+        if {![dict exists $register_sink $register]} {
+          continue
+        }
+        lassign [dict get $register_sink $register] register_clock register_insertion
+        if {$register_clock ne $clock} {
+          incr foreign
+          continue
+        }
+        dict set $side $register $register_insertion
+      }
+    }
+    if {[dict size $capture] == 0} {
+      cannot_run "the read data of $name reach no register on $clock in mode $mode"
+    }
+    if {[dict size $driver] == 0} {
+      cannot_run "no register on $clock drives the inputs of $name in mode $mode"
+    }
+    set figures [list $name $clock $insertion]
+    foreach side [list $capture $driver] {
+      set values [dict values $side]
+      set total 0.0
+      foreach value $values {
+        set total [expr {$total + $value}]
+      }
+      lappend figures [llength $values] [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}]
+    }
+    lappend advance [concat $figures $foreign]
+  }
+
   # Cell area by level
   # Standard cells are LEF class CORE, less fill, decap and tap cells.
   set blocks {}
@@ -284,6 +363,7 @@ if {[info exists env(CLOCK_SHEET_RUN)]} {
   puts $result [list set area $area]
   puts $result [list set levels [concat [list $top] $blocks]]
   puts $result [list set gates [dict keys $gate_size]]
+  puts $result [list set advance $advance]
   close $result
   exit 0
 }
@@ -331,7 +411,7 @@ foreach {mode sdc} $modes {
       cannot_run "the $mode $corner session failed, see $log"
     }
     source $env(CLOCK_SHEET_RESULT)
-    set result($mode,$corner) [list $sinks $unclocked $area $levels $gates]
+    set result($mode,$corner) [list $sinks $unclocked $area $levels $gates $advance]
     puts "clock_sheet: $mode $corner: [llength $sinks] clock pins, $unclocked unclocked"
   }
 }
@@ -567,8 +647,80 @@ below in ns in functional mode. A single-port SRAM has two clock pins (``A_CLK``
 and ``A_BIST_CLK``) and a dual-port one four, with ``B_CLK`` and ``B_BIST_CLK``." $header \
   [figure_rows $func_mode $keys $estimate_corners]]
 
+# Macro clock advance
+# The registers around a macro follow from the netlist alone, so every
+# corner must find the same ones.
+lappend lines {*}[heading "5. Macro clock advance" =]
+lappend lines "Each SRAM's clock pins are tapped from the tree ahead of the registers\
+around it. The frame-store macros lead the registers that capture their read data, which gives\
+their read more of the period, and the other macros lead for hold at their inputs. A macro's\
+capture registers are the ``clk`` registers that its read-data pins reach, and its driving\
+registers those that reach its other input pins. The advance is measured as the insertion of\
+the earliest capture register less the latest insertion at the macro's own clock pins, so a\
+positive advance means that the macro is clocked first."
+lappend lines ""
+set corner_label [dict create]
+foreach corner $corners label $corner_labels {
+  dict set corner_label $corner $label
+}
+set advance_header [list Macro "Clock pin" "Capture registers" "Capture earliest" "Capture mean" \
+  "Driving registers" "Driver earliest" "Driver mean" Advance]
+set register_counts {}
+set foreign_counts {}
+foreach corner $corners {
+  set advance [lindex $result($func_mode,$corner) 5]
+  if {[llength $advance] == 0} {
+    cannot_run "no macro advance measured at the $corner corner in mode $func_mode"
+  }
+  set mark [expr {$corner in $estimate_corners ? " (e)" : ""}]
+  set rows {}
+  set counts {}
+  foreach figures [lsort -dictionary -index 0 $advance] {
+    lassign $figures name clock insertion capture_count capture_earliest capture_mean \
+      driver_count driver_earliest driver_mean foreign
+    if {$clock ne "clk"} {
+      cannot_run "$name is clocked by $clock in mode $func_mode"
+    }
+    lappend counts [list $name $capture_count $driver_count]
+    lappend foreign_counts $foreign
+    lappend rows [list "``[join [split [string map {\\ ""} $name] /.] /]``" [format %.3f $insertion]$mark \
+      $capture_count [format %.3f $capture_earliest] [format %.3f $capture_mean] \
+      $driver_count [format %.3f $driver_earliest] [format %.3f $driver_mean] \
+      [format %.3f [expr {$capture_earliest - $insertion}]]$mark]
+  }
+  if {$register_counts eq ""} {
+    set register_counts $counts
+  } elseif {$counts ne $register_counts} {
+    cannot_run "the macros' capture or driving registers differ at the $corner corner"
+  }
+  lappend lines {*}[table_lines "At the [dict get $corner_label $corner] corner, the insertion of each\
+macro and of the registers around it is given below in ns, with the number of registers on each\
+side." $advance_header $rows]
+}
+
+set rows {}
+foreach corner $corners {
+  set mark [expr {$corner in $estimate_corners ? " (e)" : ""}]
+  foreach total {registers "macro clock pins" "every clock pin"} {
+    if {![info exists collected($func_mode,[list all clk $total],$corner)]} {
+      cannot_run "no $total on clk at the $corner corner in mode $func_mode"
+    }
+  }
+  set registers [lsort -real $collected($func_mode,[list all clk registers],$corner)]
+  set macros [lsort -real $collected($func_mode,[list all clk "macro clock pins"],$corner)]
+  set every [lsort -real $collected($func_mode,[list all clk "every clock pin"],$corner)]
+  lappend rows [list [dict get $corner_label $corner] [format %.3f [lindex $registers 0]] \
+    [format %.3f [lindex $macros 0]]$mark [format %.3f [lindex $every end]] \
+    [format %.3f [expr {[lindex $registers end] - [lindex $registers 0]}]] \
+    [format %.3f [expr {[lindex $every end] - [lindex $every 0]}]]$mark]
+}
+lappend lines {*}[table_lines "The skew of the core clock over both levels in functional mode is\
+given below in ns, over the registers alone and with the macro clock pins." \
+  [list Corner "Earliest register" "Earliest macro clock pin" "Latest clock pin" \
+     "Skew, registers" "Skew, with macro clock pins"] $rows]
+
 # Shift
-lappend lines {*}[heading "5. Whole chip in scan shift" =]
+lappend lines {*}[heading "6. Whole chip in scan shift" =]
 set keys [keys_of $shift_mode clk {all}]
 lappend lines {*}[table_lines "In scan shift every clock pin of both levels runs on ``clk``, as the\
 table below gives in ns." $header [figure_rows $shift_mode $keys $estimate_corners]]
@@ -587,7 +739,7 @@ if {[llength $other_clocks] > 0} {
 # Hold buffers
 # The netlist is the same at every corner and mode, so one session's count
 # serves, and the others must agree with it.
-lappend lines {*}[heading "6. Hold buffers" =]
+lappend lines {*}[heading "7. Hold buffers" =]
 lassign $result($func_mode,[lindex $corners 0]) - - area levels
 foreach key [array names result] {
   if {[lindex $result($key) 2] ne $area} {
@@ -618,7 +770,7 @@ by the pattern ``$hold_pattern``. Their share of the standard-cell area, without
 tap cells, is given below." [list Level Cells "Hold area (um2)" "Cell area (um2)" "Share (%)"] $rows]
 
 # Notes
-lappend lines {*}[heading "7. Notes" =]
+lappend lines {*}[heading "8. Notes" =]
 set shown {}
 foreach name [array names collected $func_mode,*] {
   set key [join [lrange [split $name ,] 1 end-1] ,]
@@ -639,6 +791,11 @@ and is listed in section 2 or 3."
 } else {
   lappend lines "- Of the layout's [llength $gates] clock gates, these drive no clock pin in mode\
 $func_mode and are not listed: [join $idle {, }]."
+}
+set foreign [tcl::mathfunc::max {*}$foreign_counts]
+if {$foreign > 0} {
+  lappend lines "- Up to $foreign registers on other clocks meet a macro's pins. They are left out of\
+section 5."
 }
 foreach {mode sdc} $modes {
   set counts {}
