@@ -101,12 +101,26 @@ doc-clock:
 	@cd $(CHECKS_ROOT) && env $(SHEET_ENV) CHECK_OUT=$(SHEETS_BUILD)/clock SHEET_DOC=doc/clock_report.rst \
 	  $(CHECK_TOOL) -exit -no_init -threads 1 scripts/clock_sheet.tcl
 
-# The partition's typical parasitics are missing, so no sheet may be written.
-doc-clock-bad:
+# Two bad inputs, neither of which may give a sheet: the partition's typical
+# parasitics are missing, and the check design's SRAM has its read data left
+# open, so no capture register can be found for its advance.
+CLOCK_BAD_OPEN = $(SHEETS_BUILD)/bad/clock_open
+
+doc-clock-bad: check-cases
 	@mkdir -p $(SHEETS_BUILD)/bad
-	@rm -f $(SHEETS_BUILD)/bad/clock_report.rst
+	@rm -f $(SHEETS_BUILD)/bad/clock_report.rst $(CLOCK_BAD_OPEN).rst
 	@cd $(CHECKS_ROOT) && env $(SHEET_ENV) CHECK_OUT=$(SHEETS_BUILD)/bad/clock \
 	  CHECK_SPEF_typ="- $(CHIP_TOP)/parasitics/$(CHIP_TYP).spef u_tx_model $(SHEETS_BUILD)/bad/missing.spef" \
 	  SHEET_DOC=$(SHEETS_BUILD)/bad/clock_report.rst $(CHECK_TOOL) -exit -no_init scripts/clock_sheet.tcl; \
 	  $(call expect,2,partition parasitics missing)
-	@if [ -e $(SHEETS_BUILD)/bad/clock_report.rst ]; then echo "doc-clock-bad: a sheet was written"; exit 1; fi
+	@cd $(CHECKS_ROOT) && env $(BAD_ENV) CHECK_OUT=$(CLOCK_BAD_OPEN) SHEET_DOC=$(CLOCK_BAD_OPEN).rst \
+	  SHEET_MODES="func $(BAD_TIME)/check_func.sdc shift $(BAD_TIME)/check_shift.sdc" \
+	  $(CHECK_TOOL) -exit -no_init scripts/clock_sheet.tcl > $(CLOCK_BAD_OPEN).log 2>&1; \
+	  status=$$?; cat $(CLOCK_BAD_OPEN).log; \
+	  if [ $$status -ne 2 ] || ! grep -q "read data of u_core.u_mem.u_sram reach no register" $(CLOCK_BAD_OPEN).log; then \
+	    echo "doc-clock-bad: expected exit 2 (SRAM read data reach no register), got $$status"; exit 1; \
+	  fi; \
+	  echo "doc-clock-bad: failed as expected (SRAM read data reach no register)"
+	@for sheet in $(SHEETS_BUILD)/bad/clock_report.rst $(CLOCK_BAD_OPEN).rst; do \
+	  if [ -e $$sheet ]; then echo "doc-clock-bad: a sheet was written ($$sheet)"; exit 1; fi; \
+	done
