@@ -286,3 +286,143 @@ its nearest register, at a median of 22.7 um and 191.3 um at most. For 45
 of them that nearest tree is behind a clock gate, so a change that uses
 such a spare must check that the gate opens on the cycles that the new
 register loads, or take a leaf that no gate stops.
+
+5. Review of the 100 MHz timing plan
+====================================
+
+The plan's section 15 (speed grade of 100 MHz, release 1.3) was reviewed
+twice. The first review read the work order and an early form of the
+section, with the requirements, the whole plan, the new and old limits,
+the flow scripts and the kit's SRAM Liberty, and gave findings 24 to 28.
+The second read the written section before the layout changes, with only
+the requirements, the whole plan and the interface's register map, and
+hunted faults in ordinary operation, at mode changes (at-speed BIST, shift
+to capture, reset release) and against the budgets. It stopped at five
+(findings 29 to 33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The project's flat timing holds ``ts_out_clk`` at its pin to 0 ns
+       after the next ``clk`` edge. Divider insertion, clock-to-output and
+       the 16 mA pad into 10 pF take 8.65 to 9.60 ns before derates, so the
+       bound reads +1.41 ns at 11.76 ns and -0.35 ns at 10 ns, and the
+       section's first form did not list it.
+     - High
+     - The bound is the project's and no board budget. Section 15.4
+       derives what the receiver needs (``d_clock <= T + d_data``, which
+       the output budget's hold check at the pins measures) and bounds the
+       port one core period later (line T5). The port budgets against the
+       pin stay as locked.
+     - The flat timing of both levels with the fill at 10 ns
+       (``make check-flat-100``), positive at ``ts_out_clk``, ``irq`` and
+       ``status``, and the board-timing sheet of each grade.
+   * - 25
+     - At 30 to 60 ps of clock slew and 5 fF the read is 9.48 ns derated,
+       and the capture flop's 0.32 ns setup, 0.05 ns of clock variation
+       after reconvergence and about 0.10 ns of fill leave about -0.30 ns
+       before the advance. The tree step measured the advance from the mean
+       of the macro's registers, which span 0.3 ns, so a capture register
+       0.15 ns early got little of it.
+     - Medium
+     - Section 15.2 budgets every term from the worst path of release 1.2
+       at 10 ns (-0.42 ns before the advance), and each frame-store macro
+       is led by 0.45 to 0.55 ns from its earliest capture register (line
+       T1).
+     - The worst setup paths at 10 ns in the run record of the release,
+       with the macro arc and the capture clock, and the flat timing with
+       the fill.
+   * - 26
+     - A uniform pull of the tree would undo the group memory's and SCCC's
+       hold advance of up to 0.25 ns, which a group-memory BIST mask pin
+       needed at the fast corner in release 1.1, and spend the clock power
+       that release 1.2 saved.
+     - Medium
+     - Skew is budgeted as the latest sink against the earliest
+       frame-store pin (section 15.3). The other macros are tapped first,
+       near their registers, and the tree is otherwise left as built for
+       power.
+     - The clock report (each macro's advance, skew with and without the
+       macro pins), the hold slack at the fast corner and the clock
+       network's power against release 1.2's 1.74 mW.
+   * - 27
+     - The March enables the frame store on nearly every cycle, about
+       43 mW at 100 MHz, against about 9.5 mW of core power in the
+       workload on which the drop was signed off, so BIST was estimated at
+       about 2.2% on VSS against the chip's 2.0% share.
+     - Medium
+     - Static drop and current density also run on the bench's BIST run at
+       both grades, over its March passes (line T6). The grid over the
+       frame store is strengthened if the drop is over.
+     - The ``bist-*`` steps of ``make signoff`` and ``check-current-bist``.
+       Run 41 measured 1.34% on VSS at 85 MHz on release 1.2's layout.
+   * - 28
+     - The tree caps clusters at seven loads, but the step after the tree
+       moved the macro taps and the partition's branch buffer onto tree
+       nets up to seven loads, so one leaf took an eighth.
+     - Low
+     - The tap moves take only nets of six loads or fewer (line T4).
+     - The spare report of the routed chip (``make report-spares``): a
+       free load on every leaf.
+   * - 29
+     - In BIST the macro reads on ``A_BIST_CLK``, while the Liberty times
+       read data from ``A_CLK`` alone. If only ``A_CLK`` were advanced, the
+       March read would miss by about 0.36 ns at 10 ns at the slow corner
+       and no check would see it.
+     - High
+     - The tap takes every clock pin of the macro, ``A_CLK`` and
+       ``A_BIST_CLK`` on one buffer and one net, as it did in release 1.2.
+       Section 15.2 says so.
+     - The clock report from flat timing, which lists both pins of each
+       macro, and the clock check over every macro clock pin.
+   * - 30
+     - Eight macros marching together take about 70 mW at 100 MHz. Scaled
+       from the workload's drop, the BIST drop is 2.1 to 2.4% at 100 MHz
+       and 1.8 to 2.0% at 85 MHz, over the 2.0% share, and line T6 only
+       measures it.
+     - High
+     - The drop is measured on the March at both grades before the
+       release. If it is over, the grid over the frame store is
+       strengthened and the item stays in ``signoff/pending`` until it
+       passes.
+     - The ``bist-*`` steps of ``make signoff`` at both grades. Run 41
+       measured 1.26% on VDD and 1.34% on VSS at 85 MHz over both March
+       passes, without the partition's current.
+   * - 31
+     - Feeding late leaves higher up the tree to hold skew would pull
+       frame-store capture registers up to 0.14 ns before their macro's
+       earliest one, taking that from the read, and a gated leaf fed from
+       above its gate would lose its gating.
+     - Medium
+     - No leaf is moved after the taps. The frame-store lead is set on the
+       global routes to 0.49 to 0.56 ns routed, so that the latest sink
+       stays within the limit of the earliest frame-store pin. A tried
+       late-leaf feed moved 178 gated leaves on estimates and was dropped
+       (run 43).
+     - The clock report's skew and each macro's advance, and the worst
+       setup paths at 10 ns.
+   * - 32
+     - Section 15.3 left out the 0.05 ns of partition view error that
+       section 8 keeps, so a partition register at the threshold would
+       read 0.73 ns of skew flat.
+     - Medium
+     - The skew is judged flat over both levels from each level's own
+       routed netlist and parasitics, with no view, and the lead is set on
+       the chip's global routes rather than by a threshold on estimates.
+     - The clock report and clock check, flat over both levels.
+   * - 33
+     - At a lead of 0.45 ns the read keeps +0.03 ns on the section's
+       table, and 5% derate on the uncommon clock path takes about
+       0.02 ns more, while the sign-off extraction leaves out the fill.
+     - Low
+     - The lead is set to 0.49 to 0.56 ns once routed, which keeps about
+       +0.07 to +0.14 ns with the fill.
+     - The flat timing at 10 ns with the fill: every frame-store read at
+       or above 0 ns.

@@ -1608,9 +1608,17 @@ the registers around it, which stand on both sides of the macro. The
 capture registers of a frame-store macro span up to 0.11 ns, and the
 macro's clock pin led the earliest of them by only 0.06 ns (``u_fs2``) to
 0.19 ns (``u_fs0``), so the read saw little of the advance. From release
-1.3 each frame-store macro is clocked 0.45 to 0.55 ns ahead of its earliest
-capture register (line T1), measured from that register and not from a
-mean, which leaves about +0.05 to +0.10 ns on the read.
+1.3 each frame-store macro is clocked 0.49 to 0.56 ns ahead of its
+earliest capture register once routed (line T1), measured from that
+register and not from a mean, which leaves about +0.07 to +0.14 ns on the
+read. The tap takes every clock pin of the macro, so ``A_BIST_CLK``, on
+which the macro reads during the March, moves with ``A_CLK`` on the same
+buffer and net. The tree step sets the tap on placement estimates, which
+read the lead up to 0.3 ns off, so the lead is trimmed again on the global
+routes, where the macro pins read within 0.03 ns of the extracted layout
+and the capture registers about 0.09 ns early: the tap's last buffer is
+resized, and a stage in front of it is resized or added, until the lead
+reads 0.40 to 0.47 ns there.
 
 The advance costs setup at the macro's inputs one for one. Their worst
 setup slack at 10 ns is +0.93 ns (``u_fs0`` write enable), so it keeps
@@ -1636,22 +1644,25 @@ latest sink of both levels against it, as the table below gives.
    * - Earliest frame-store capture register, release 1.2
      - 2.660
    * - Advance, at most
-     - 0.55
+     - 0.56
    * - Earliest frame-store clock pin
-     - 2.11
+     - 2.10
    * - Latest sink, release 1.2
      - 2.772
    * - Skew, an estimate
-     - 0.66
+     - 0.67
 
 The group memory and SCCC clock pins keep their hold advance of up to
 0.25 ns, and the rest of the tree stays as built for power (section 14),
 so the clock network's power of release 1.2 (1.74 mW at 85 MHz) is kept.
-After the macro taps, any leaf whose latest load trails the earliest
-frame-store pin by more than 0.58 ns on the placement estimate is fed
-higher up the tree, far enough to bring that load inside and no further
-(line T3). The 0.12 ns left below the limit covers the routed layout,
-whose leads read up to 0.1 ns longer than the estimate.
+No leaf is moved after the macro taps (line T3). A feed of the late leaves
+from higher up the tree was tried on placement estimates, which read the
+gated leaves up to 0.2 ns late, and each move slowed its siblings, so it
+moved 178 leaves and was dropped (run 43). Since the latest sinks are the
+frame-store capture registers themselves, the skew is held by the lead:
+with the lead at most 0.56 ns routed and the capture registers of one
+macro within about 0.12 ns, the latest sink stays about 0.68 ns or less
+from the earliest frame-store pin.
 
 15.4 Ports at 100 MHz
 ---------------------
@@ -1696,9 +1707,9 @@ measured on the release layout.
      - Estimate
      - Measured
    * - T1
-     - Frame-store clock pins 0.45 to 0.55 ns ahead of their earliest
-       capture register
-     - read +0.05 to +0.10 ns at 10 ns
+     - Frame-store clock pins 0.49 to 0.56 ns ahead of their earliest
+       capture register once routed, trimmed on the global routes
+     - read +0.07 to +0.14 ns at 10 ns with the fill
      - to be measured
    * - T2
      - Layout flow at 10 ns, so that synthesis and repair close the lane
@@ -1706,9 +1717,8 @@ measured on the release layout.
      - every other path at or above 0 ns
      - to be measured
    * - T3
-     - Late leaves fed higher up the tree where a load trails the
-       earliest frame-store pin by more than 0.58 ns
-     - skew at most about 0.65 ns
+     - No late leaf moved, the skew held by the frame-store lead
+     - skew at most about 0.68 ns
      - to be measured
    * - T4
      - Clock taps moved only onto tree nets of six loads or fewer
