@@ -1669,7 +1669,11 @@ from the earliest frame-store pin.
 
 ``irq`` and ``status`` are timed against ``clk`` at its pin with a 1.0 ns
 board setup, so their margin falls with the period, from 2.33 ns at
-85 MHz to 0.57 ns at 100 MHz (section 15.1), and needs no change. The
+85 MHz to 0.57 ns at 100 MHz (section 15.1). The sign-off extraction
+leaves out the fill, whose coupling on a long output wire takes the rest
+of that margin, so each of the two output registers is placed at the core
+edge beside its pad (line T7), and the logic in front of it takes the
+distance within its whole period. The
 output TS keeps about 8.3 ns against the forwarded clock, and the TS and
 SPI inputs are timed against their own clocks, which do not change.
 
@@ -1732,4 +1736,9 @@ measured on the release layout.
      - Static drop and current density on the bench's BIST run at both
        grades
      - about 2.2% on VSS against the 2.0% share, an estimate
+     - to be measured
+   * - T7
+     - ``irq`` and ``status`` output registers at the core edge beside
+       their pads
+     - flat timing with the fill positive at both pins
      - to be measured
