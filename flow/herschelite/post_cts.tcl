@@ -8,12 +8,21 @@ set dbu   [$block getDefUnits]
 set advance_ns    0.20
 set advance_least 0.10
 set advance_most  0.25
+
+# The frame store's read takes nearly the whole 10 ns period, so its
+# macros lead their earliest capture register by 0.40 to 0.50 ns.
+set store_master        RM_IHPSG13_1P_2048x64_c2_bm_bist
+set store_advance_ns    0.45
+set store_advance_least 0.40
+set store_advance_most  0.50
 set feed_cells    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set stage_cells   [concat $feed_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 set feed_reach_um 250.0
 # Hook scripts run inside a procedure, so what the procedures below read is
-# kept in the global namespace.
-set ::fanout_limit 8
+# kept in the global namespace. A tap move takes a tree net of six loads or
+# fewer, so that every leaf keeps one load free under the kit's fanout
+# limit of 8 for a spare flip-flop or a metal-only change.
+set ::tap_loads_most 6
 
 estimate_parasitics -placement
 
@@ -65,6 +74,37 @@ proc neighbour_clock_pins {cell} {
   return [lsort -unique $found]
 }
 
+proc earliest_arrival {pins} {
+  set earliest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+# Clock pins of the clk registers that capture a macro's read data
+proc capture_clock_pins {cell} {
+  set found {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $end]]
+      if {[info exists ::register_clock($name)]} {
+        lappend found $::register_clock($name)
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Pin that a clock net carries, above the buffers of the tree: a clock
 # gate's output, or the pad for the ungated tree
 proc clock_source {net} {
@@ -109,7 +149,7 @@ proc tree_nets_near {x y reach} {
       continue
     }
     set net [$output getNet]
-    if {[llength [$net getITerms]] - 1 >= $::fanout_limit} {
+    if {[llength [$net getITerms]] - 1 > $::tap_loads_most} {
       continue
     }
     set pin [get_pins [get_full_name [get_cells [$inst getName]]]/[[$output getMTerm] getName]]
@@ -144,7 +184,7 @@ proc tree_nets_above {net levels} {
     if {$above eq ""} {
       break
     }
-    if {[llength [$net getITerms]] - 1 < $::fanout_limit} {
+    if {[llength [$net getITerms]] - 1 <= $::tap_loads_most} {
       lappend found [list $net [get_property $above arrival_max_rise]]
     }
   }
@@ -218,8 +258,20 @@ foreach inst [$block getInsts] {
       lappend clock_pins $pin
     }
   }
+  # A frame-store macro is timed from its earliest capture register, every
+  # other macro from the mean of the registers around it.
   set neighbours [neighbour_clock_pins $cell]
   set reference [mean_arrival $neighbours]
+  set lead_ns    $advance_ns
+  set lead_least $advance_least
+  set lead_most  $advance_most
+  if {[[$inst getMaster] getName] eq $store_master} {
+    set neighbours [capture_clock_pins $cell]
+    set reference [earliest_arrival $neighbours]
+    set lead_ns    $store_advance_ns
+    set lead_least $store_advance_least
+    set lead_most  $store_advance_most
+  }
   set before [mean_arrival $clock_pins]
   if {$reference eq "" || $before eq ""} {
     utl::error FLW 761 "[$inst getName] has no clocked neighbours or clock arrival."
@@ -237,8 +289,8 @@ foreach inst [$block getInsts] {
     -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
     -buffer_name clk_advance -net_name clk_advance]
   set buffer [$block findInst [get_full_name $buffer]]
-  set target [expr {$reference - $advance_ns}]
-  set earliest [expr {$reference - $advance_most}]
+  set target [expr {$reference - $lead_ns}]
+  set earliest [expr {$reference - $lead_most}]
   set leaf [[$buffer findITerm A] getNet]
   lassign [feed_from_tree $buffer $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $feed_cells] net arrival
   set feed $net
@@ -246,13 +298,13 @@ foreach inst [$block getInsts] {
   # Where the tree's levels straddle the window, a second buffer in front
   # of the first fills the gap. A delay cell may serve there, since the
   # levels of a tree built to the fanout limit lie up to 0.4 ns apart.
-  if {$reference - $arrival < $advance_least} {
+  if {$reference - $arrival < $lead_least} {
     set stage [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$buffer getName]]]/A] \
       -buffer_cell sg13g2_buf_2 -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
       -buffer_name clk_advance -net_name clk_advance]
     set stage [$block findInst [get_full_name $stage]]
     lassign [feed_from_tree $stage $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $stage_cells] net arrival
-    if {$reference - $arrival < $advance_least} {
+    if {$reference - $arrival < $lead_least} {
       # A removed buffer leaves its loads on its input net, so the first
       # buffer is put back on its own feed.
       remove_buffers [list [$stage getName]]
@@ -276,7 +328,7 @@ foreach inst [$block getInsts] {
   set lead [expr {$reference - $arrival}]
   utl::info FLW 763 [format "%s: clock %.3f ns, was %.3f, %.3f ns before its %d registers." \
     [$inst getName] $arrival $before $lead [llength $neighbours]]
-  if {$lead < $advance_least} {
+  if {$lead < $lead_least} {
     utl::warn FLW 764 "[$inst getName] leads its registers by [format %.3f $lead] ns only."
   }
 }
