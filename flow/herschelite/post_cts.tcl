@@ -15,6 +15,9 @@ set store_master        RM_IHPSG13_1P_2048x64_c2_bm_bist
 set store_advance_ns    0.45
 set store_advance_least 0.40
 set store_advance_most  0.50
+# The tree nets that early lie near the trunk, up to about 1.4 mm from a
+# frame-store macro's clock pins.
+set store_reach_um      1500.0
 set feed_cells    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set stage_cells   [concat $feed_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 set feed_reach_um 250.0
@@ -265,12 +268,14 @@ foreach inst [$block getInsts] {
   set lead_ns    $advance_ns
   set lead_least $advance_least
   set lead_most  $advance_most
+  set reach      [expr {$feed_reach_um * $dbu}]
   if {[[$inst getMaster] getName] eq $store_master} {
     set neighbours [capture_clock_pins $cell]
     set reference [earliest_arrival $neighbours]
     set lead_ns    $store_advance_ns
     set lead_least $store_advance_least
     set lead_most  $store_advance_most
+    set reach      [expr {$store_reach_um * $dbu}]
   }
   set before [mean_arrival $clock_pins]
   if {$reference eq "" || $before eq ""} {
@@ -292,7 +297,7 @@ foreach inst [$block getInsts] {
   set target [expr {$reference - $lead_ns}]
   set earliest [expr {$reference - $lead_most}]
   set leaf [[$buffer findITerm A] getNet]
-  lassign [feed_from_tree $buffer $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $feed_cells] net arrival
+  lassign [feed_from_tree $buffer $clock_pins $target $earliest $reach $feed_cells] net arrival
   set feed $net
 
   # Where the tree's levels straddle the window, a second buffer in front
@@ -303,7 +308,7 @@ foreach inst [$block getInsts] {
       -buffer_cell sg13g2_buf_2 -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
       -buffer_name clk_advance -net_name clk_advance]
     set stage [$block findInst [get_full_name $stage]]
-    lassign [feed_from_tree $stage $clock_pins $target $earliest [expr {$feed_reach_um * $dbu}] $stage_cells] net arrival
+    lassign [feed_from_tree $stage $clock_pins $target $earliest $reach $stage_cells] net arrival
     if {$reference - $arrival < $lead_least} {
       # A removed buffer leaves its loads on its input net, so the first
       # buffer is put back on its own feed.
