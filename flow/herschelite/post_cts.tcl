@@ -249,10 +249,19 @@ set top_mean [mean_arrival [lmap name [array names ::register_clock] {set ::regi
 # corner. Each macro's clock pins get a buffer of their own, fed from a
 # nearby tree net that clocks them 0.10 to 0.25 ns before the registers
 # around the macro.
+# The frame store comes last, since its feeds may reach far, while the
+# other macros need the tree nets near them.
+set macros {}
+set stores {}
 foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
+  set master [[$inst getMaster] getName]
+  if {$master eq $store_master} {
+    lappend stores $inst
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    lappend macros $inst
   }
+}
+foreach inst [concat $macros $stores] {
   set cell [get_cells [$inst getName]]
   set clock_pins {}
   foreach pin [get_pins -of_objects $cell] {
