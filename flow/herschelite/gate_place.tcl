@@ -69,8 +69,8 @@ foreach gate [$block getInsts] {
 }
 
 if {$moved == 0} {
-  utl::warn FLW 771 "No clock gate found to place."
+  utl::warn FLW 775 "No clock gate found to place."
 } else {
-  utl::info FLW 772 [format "Clock gates: %d placed among their registers, moved %.1f um on average, at most %.1f um (%s)." \
+  utl::info FLW 776 [format "Clock gates: %d placed among their registers, moved %.1f um on average, at most %.1f um (%s)." \
     $moved [expr {$total_um / $moved}] $largest_um $largest_gate]
 }
