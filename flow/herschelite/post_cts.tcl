@@ -262,7 +262,6 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set ::store_clock_pins {}
 foreach inst [concat $macros $stores] {
   set cell [get_cells [$inst getName]]
   set clock_pins {}
@@ -341,9 +340,6 @@ foreach inst [concat $macros $stores] {
     estimate_parasitics -placement
     set arrival [mean_arrival $clock_pins]
   }
-  if {[[$inst getMaster] getName] eq $store_master} {
-    lappend ::store_clock_pins {*}$clock_pins
-  }
   set lead [expr {$reference - $arrival}]
   utl::info FLW 763 [format "%s: clock %.3f ns, was %.3f, %.3f ns before its %d registers." \
     [$inst getName] $arrival $before $lead [llength $neighbours]]
@@ -383,55 +379,6 @@ set_dont_touch [get_nets [$held getName]]
 set_dont_touch [get_cells [$branch getName]]
 utl::info FLW 767 [format "tx_model clock pin fed from %s at %.3f ns, its registers from about %.3f ns, the top's at %.3f ns on average." \
   [$net getName] $arrival [expr {$arrival + $partition_latency}] $top_mean]
-
-# ------------------------------------------------------------------------------
-# Late tail
-# ------------------------------------------------------------------------------
-# Skew counts from the earliest frame-store clock pin. A leaf whose latest
-# load comes more than skew_most after that pin is fed higher up the tree,
-# far enough to bring that load inside, and no further, since its loads'
-# setup from earlier registers shrinks as they move.
-set skew_most 0.58
-estimate_parasitics -placement
-set limit [expr {[earliest_arrival $::store_clock_pins] + $skew_most}]
-set pulled 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  if {$output == "" || [$output getNet] == "NULL"} {
-    continue
-  }
-  set load_pins {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend load_pins [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
-    }
-  }
-  set latest ""
-  foreach pin $load_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
-      set latest $arrival
-    }
-  }
-  if {$latest eq "" || $latest <= $limit} {
-    continue
-  }
-  set target [expr {[mean_arrival $load_pins] - ($latest - $limit) - 0.02}]
-  lassign [feed_from_tree $inst $load_pins $target [expr {$target - 0.08}] [expr {$feed_reach_um * $dbu}] $feed_cells] \
-    net arrival
-  utl::info FLW 768 [format "%s: %d loads, latest %.3f ns against %.3f, now fed from %s, mean %.3f ns." \
-    [$inst getName] [llength $load_pins] $latest $limit [$net getName] $arrival]
-  incr pulled
-}
-utl::info FLW 769 "$pulled leaves of the late tail fed higher up the tree."
 
 detailed_placement
 estimate_parasitics -placement
