@@ -21,7 +21,10 @@ set store_advance_most  0.44
 set store_reach_um      1500.0
 set feed_cells    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set stage_cells   [concat $feed_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
-set feed_reach_um 250.0
+# A tap takes only a tree net with a load to spare, so the search for one
+# reaches 500 um.
+set feed_reach_um   500.0
+set branch_reach_um 500.0
 # Hook scripts run inside a procedure, so what the procedures below read is
 # kept in the global namespace. A tap move takes a tree net of six loads or
 # fewer, so that every leaf keeps one load free under the kit's fanout
@@ -374,7 +377,7 @@ unset_dont_touch [get_nets [$held getName]]
 unset_dont_touch [get_cells [$branch getName]]
 set target [expr {$top_mean - $partition_latency}]
 lassign [feed_from_tree $branch [list $partition_pin] $target [expr {$target - 0.15}] \
-           [expr {2 * $feed_reach_um * $dbu}] {sg13g2_buf_8 sg13g2_buf_16}] net arrival
+           [expr {$branch_reach_um * $dbu}] {sg13g2_buf_8 sg13g2_buf_16}] net arrival
 set_dont_touch [get_nets [$held getName]]
 set_dont_touch [get_cells [$branch getName]]
 utl::info FLW 767 [format "tx_model clock pin fed from %s at %.3f ns, its registers from about %.3f ns, the top's at %.3f ns on average." \
