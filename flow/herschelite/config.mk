@@ -91,12 +91,13 @@ export POST_CTS_TCL = $(CHIP_FLOW)/post_cts.tcl
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# The hook after global routing pads the SPI inputs' hold and then runs the
-# scan shift and capture hold repair of post_global_route.tcl.
+# The hook after global routing trims the frame-store clock lead, pads the
+# SPI inputs' hold and then runs the scan shift and capture hold repair of
+# post_global_route.tcl.
 export MIN_ROUTING_LAYER     = Metal2
 export FASTROUTE_TCL         = $(CHIP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(CHIP_FLOW)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/input_hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/store_lead.tcl
 export NET_LAYERS_TCL        = $(PROJECT_ROOT)/tools/net_layers.tcl
 
 # ------------------------------------------------------------------------------

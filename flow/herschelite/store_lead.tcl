@@ -1,0 +1,124 @@
+# ==============================================================================
+# store_lead.tcl : frame-store clock lead trimmed on the global routes
+# ==============================================================================
+
+# The tree step aims each frame-store macro's clock tap on placement
+# estimates, which read the lead over its capture registers up to 0.3 ns
+# off. On the global routes the macro pins read within 0.03 ns of the
+# extracted layout and the capture registers about 0.09 ns early, so the
+# lead is trimmed here to 0.40 to 0.47 ns, 0.49 to 0.56 ns once routed.
+# The tap's last buffer takes only buffer sizes, for a sharp edge at the
+# macro pins, and the stage in front of it also takes delay cells.
+set store_master  RM_IHPSG13_1P_2048x64_c2_bm_bist
+set lead_target   0.43
+set lead_least    0.40
+set lead_most     0.47
+set last_cells    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set stage_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+set block [ord::get_db_block]
+
+proc store_capture_pins {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $end]] {
+        if {[get_property $clock_pin is_clock]} {
+          lappend found $clock_pin
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc store_lead {inst captures} {
+  estimate_parasitics -global_routing
+  set earliest ""
+  foreach pin $captures {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set pin_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+  return [expr {$earliest - $pin_arrival}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Tries each master for one cell and keeps the one whose lead comes nearest
+# the target.
+proc trim_cell {inst captures cell masters target} {
+  set best_master [[$cell getMaster] getName]
+  set best_lead [store_lead $inst $captures]
+  foreach master $masters {
+    replace_cell [$cell getName] $master
+    set lead [store_lead $inst $captures]
+    if {abs($lead - $target) < abs($best_lead - $target)} {
+      set best_master $master
+      set best_lead $lead
+    }
+  }
+  replace_cell [$cell getName] $best_master
+  return $best_lead
+}
+
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $store_master} {
+    continue
+  }
+  set captures [store_capture_pins $inst]
+  if {[llength $captures] == 0} {
+    utl::error FLW 807 "[$inst getName] has no capture register."
+  }
+  set last [driver_of [[$inst findITerm A_CLK] getNet]]
+  if {$last eq "" || ![string match *clk_advance* [$last getName]]} {
+    utl::error FLW 808 "[$inst getName] has no clock tap of its own."
+  }
+  set before [store_lead $inst $captures]
+  set lead $before
+  if {$lead < $lead_least || $lead > $lead_most} {
+    set lead [trim_cell $inst $captures $last $last_cells $lead_target]
+  }
+
+  # A stage in front of the last buffer takes the rest, and one is added
+  # where the lead is still too long.
+  set stage [driver_of [[$last findITerm A] getNet]]
+  if {$lead > $lead_most && ($stage eq "" || ![string match *clk_advance* [$stage getName]])} {
+    lassign [$last getLocation] x y
+    set dbu [$block getDefUnits]
+    set stage [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$last getName]]]/A] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_advance -net_name clk_advance]
+    set stage [$block findInst [get_full_name $stage]]
+  }
+  if {($lead < $lead_least || $lead > $lead_most) && $stage ne "" && [string match *clk_advance* [$stage getName]]} {
+    set lead [trim_cell $inst $captures $stage $stage_cells $lead_target]
+  }
+  utl::info FLW 809 [format "%s: clock lead %.3f ns on the global routes, was %.3f." [$inst getName] $lead $before]
+  if {$lead < $lead_least || $lead > $lead_most} {
+    utl::warn FLW 810 [format "%s: clock lead %.3f ns stays outside %.2f to %.2f ns." [$inst getName] $lead \
+      $lead_least $lead_most]
+  }
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+source $::env(PROJECT_ROOT)/flow/herschelite/input_hold.tcl
