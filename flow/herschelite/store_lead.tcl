@@ -97,19 +97,23 @@ foreach inst [$block getInsts] {
     set lead [trim_cell $inst $captures $last $last_cells $lead_target]
   }
 
-  # A stage in front of the last buffer takes the rest, and one is added
-  # where the lead is still too long.
+  # A stage in front of the last buffer takes the rest. Where the lead is
+  # still too long, a stage is added right in front of the last buffer, up
+  # to two of them.
   set stage [driver_of [[$last findITerm A] getNet]]
-  if {$lead > $lead_most && ($stage eq "" || ![string match *clk_advance* [$stage getName]])} {
-    lassign [$last getLocation] x y
-    set dbu [$block getDefUnits]
-    set stage [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$last getName]]]/A] -buffer_cell sg13g2_buf_2 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_advance -net_name clk_advance]
-    set stage [$block findInst [get_full_name $stage]]
-  }
   if {($lead < $lead_least || $lead > $lead_most) && $stage ne "" && [string match *clk_advance* [$stage getName]]} {
     set lead [trim_cell $inst $captures $stage $stage_cells $lead_target]
+  }
+  set added 0
+  while {$lead > $lead_most && $added < 2} {
+    lassign [$last getLocation] x y
+    set dbu [$block getDefUnits]
+    set stage [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$last getName]]]/A] \
+      -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_advance -net_name clk_advance]
+    set stage [$block findInst [get_full_name $stage]]
+    set lead [trim_cell $inst $captures $stage $stage_cells $lead_target]
+    incr added
   }
   utl::info FLW 809 [format "%s: clock lead %.3f ns on the global routes, was %.3f." [$inst getName] $lead $before]
   if {$lead < $lead_least || $lead > $lead_most} {
