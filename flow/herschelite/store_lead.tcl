@@ -5,21 +5,21 @@
 # The tree step aims each frame-store macro's clock tap on placement
 # estimates, which read the lead over its capture registers up to 0.3 ns
 # off. On the global routes the macro pins read within 0.03 ns of the
-# extracted layout and the registers 0.06 to 0.09 ns early, so the lead is
-# trimmed here. It must reach 0.38 ns for the read, about 0.46 ns once
-# routed, and no more than 0.47 ns. It must also keep the macro pins within
-# 0.58 ns of the latest register here, about 0.66 ns once routed, since
-# skew counts from the earliest frame-store pin and the frame store's
-# capture registers are among the latest sinks.
+# extracted layout and the capture registers 0.05 to 0.09 ns early, so the
+# lead is trimmed here to 0.39 to 0.45 ns, about 0.45 to 0.53 ns once
+# routed. That keeps the read, and keeps each macro pin within about
+# 0.66 ns of the latest sink, since the frame store's capture registers
+# are themselves among the latest. The rest of the tree is not judged
+# here, because these estimates read its gated branches up to 0.4 ns late.
 # The tap's last buffer takes only buffer sizes, for a sharp edge at the
 # macro pins, and the stage in front of it also takes delay cells.
 set store_master RM_IHPSG13_1P_2048x64_c2_bm_bist
-set read_least   0.38
-set read_most    0.47
-set skew_most    0.58
-set last_cells    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set stage_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-                   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lead_target  0.42
+set lead_least   0.39
+set lead_most    0.45
+set last_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set stage_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 set block [ord::get_db_block]
 
@@ -82,19 +82,6 @@ proc trim_cell {inst captures cell masters target} {
   return $best_lead
 }
 
-# Latest register of clk on the global routes
-estimate_parasitics -global_routing
-set latest ""
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
-    set latest $arrival
-  }
-}
-
 global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $store_master} {
@@ -107,22 +94,6 @@ foreach inst [$block getInsts] {
   set last [driver_of [[$inst findITerm A_CLK] getNet]]
   if {$last eq "" || ![string match *clk_advance* [$last getName]]} {
     utl::error FLW 808 "[$inst getName] has no clock tap of its own."
-  }
-  # Window of the lead, from the read and from the skew
-  set earliest ""
-  foreach pin $captures {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$earliest eq "" || $arrival < $earliest} {
-      set earliest $arrival
-    }
-  }
-  set lead_least $read_least
-  set lead_most  [expr {min($read_most, $earliest - ($latest - $skew_most))}]
-  set lead_target [expr {($lead_least + $lead_most) / 2.0}]
-  if {$lead_most < $lead_least} {
-    utl::warn FLW 811 [format "%s: the read needs a lead of %.2f ns and the skew allows %.3f ns." \
-      [$inst getName] $lead_least $lead_most]
-    set lead_target $lead_least
   }
   set before [store_lead $inst $captures]
   set lead $before
@@ -148,8 +119,7 @@ foreach inst [$block getInsts] {
     set lead [trim_cell $inst $captures $stage $stage_cells $lead_target]
     incr added
   }
-  utl::info FLW 809 [format "%s: clock lead %.3f ns on the global routes, was %.3f, window %.3f to %.3f ns." \
-    [$inst getName] $lead $before $lead_least $lead_most]
+  utl::info FLW 809 [format "%s: clock lead %.3f ns on the global routes, was %.3f." [$inst getName] $lead $before]
   if {$lead < $lead_least || $lead > $lead_most} {
     utl::warn FLW 810 [format "%s: clock lead %.3f ns stays outside %.2f to %.2f ns." [$inst getName] $lead \
       $lead_least $lead_most]
