@@ -80,11 +80,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(CHIP_FLOW)/spare_cells.tcl
 export PRE_DETAIL_PLACE_TCL          = $(CHIP_FLOW)/gate_place.tcl
 
-# Repair keeps a fifth of each pin's capacitance limit in hand. A group
-# memory output's extracted wire came out 2% over its 64 fF limit, where
-# the placement estimate had read it under.
-export CAP_MARGIN = 20
-
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -35,3 +35,9 @@ source $::env(NET_LAYERS_TCL)
 # SRAM inputs
 # ------------------------------------------------------------------------------
 source $::env(PROJECT_ROOT)/flow/herschelite/macro_inputs.tcl
+
+# The repair on the global routes keeps a fifth of each pin's capacitance
+# limit in hand. A group memory output's extracted wire came out 2% over
+# its 64 fF limit, where the repair's estimate had read it under. Set here,
+# the margin leaves placement and the tree as they were.
+set ::env(CAP_MARGIN) 20
