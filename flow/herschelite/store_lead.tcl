@@ -6,7 +6,7 @@
 # estimates, which read the lead over its capture registers up to 0.3 ns
 # off. On the global routes the macro pins read within 0.03 ns of the
 # extracted layout and the capture registers 0.05 to 0.09 ns early, so the
-# lead is trimmed here to 0.39 to 0.45 ns, about 0.45 to 0.53 ns once
+# lead is trimmed here to 0.36 to 0.45 ns, about 0.42 to 0.53 ns once
 # routed. That keeps the read, and keeps each macro pin within about
 # 0.66 ns of the latest sink, since the frame store's capture registers
 # are themselves among the latest. The rest of the tree is not judged
@@ -14,8 +14,8 @@
 # The tap's last buffer takes only buffer sizes, for a sharp edge at the
 # macro pins, and the stage in front of it also takes delay cells.
 set store_master RM_IHPSG13_1P_2048x64_c2_bm_bist
-set lead_target  0.42
-set lead_least   0.39
+set lead_target  0.41
+set lead_least   0.36
 set lead_most    0.45
 set last_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set stage_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -65,21 +65,35 @@ proc driver_of {net} {
   return ""
 }
 
-# Tries each master for one cell and keeps the one whose lead comes nearest
-# the target.
-proc trim_cell {inst captures cell masters target} {
-  set best_master [[$cell getMaster] getName]
+# Tries every pairing of masters for the given cells and keeps the one
+# whose lead comes nearest the target
+proc trim_cells {inst captures cells masters_of target} {
+  set combos {{}}
+  foreach cell $cells {
+    set grown {}
+    foreach combo $combos {
+      foreach master [dict get $masters_of $cell] {
+        lappend grown [concat $combo [list $master]]
+      }
+    }
+    set combos $grown
+  }
+  set best_combo [lmap cell $cells {[$cell getMaster] getName}]
   set best_lead [store_lead $inst $captures]
-  foreach master $masters {
-    replace_cell [$cell getName] $master
+  foreach combo $combos {
+    foreach cell $cells master $combo {
+      replace_cell [$cell getName] $master
+    }
     set lead [store_lead $inst $captures]
     if {abs($lead - $target) < abs($best_lead - $target)} {
-      set best_master $master
+      set best_combo $combo
       set best_lead $lead
     }
   }
-  replace_cell [$cell getName] $best_master
-  return $best_lead
+  foreach cell $cells master $best_combo {
+    replace_cell [$cell getName] $master
+  }
+  return [list $best_lead $best_combo]
 }
 
 global_route -start_incremental
@@ -97,27 +111,38 @@ foreach inst [$block getInsts] {
   }
   set before [store_lead $inst $captures]
   set lead $before
-  if {$lead < $lead_least || $lead > $lead_most} {
-    set lead [trim_cell $inst $captures $last $last_cells $lead_target]
-  }
 
-  # A stage in front of the last buffer takes the rest. Where the lead is
-  # still too long, a stage is added right in front of the last buffer, up
-  # to two of them.
-  set stage [driver_of [[$last findITerm A] getNet]]
-  if {($lead < $lead_least || $lead > $lead_most) && $stage ne "" && [string match *clk_advance* [$stage getName]]} {
-    set lead [trim_cell $inst $captures $stage $stage_cells $lead_target]
-  }
-  set added 0
-  while {$lead > $lead_most && $added < 2} {
-    lassign [$last getLocation] x y
-    set dbu [$block getDefUnits]
-    set stage [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$last getName]]]/A] \
-      -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_advance -net_name clk_advance]
-    set stage [$block findInst [get_full_name $stage]]
-    set lead [trim_cell $inst $captures $stage $stage_cells $lead_target]
-    incr added
+  # The last buffer and a stage in front of it, if the tap has one, are
+  # sized together. Where the lead is still too long, a stage is added in
+  # front of the last buffer, and taken out again if it helps nothing.
+  if {$lead < $lead_least || $lead > $lead_most} {
+    set cells [list $last]
+    dict set masters_of $last $last_cells
+    set stage [driver_of [[$last findITerm A] getNet]]
+    if {$stage ne "" && [string match *clk_advance* [$stage getName]]} {
+      lappend cells $stage
+      dict set masters_of $stage $stage_cells
+    }
+    lassign [trim_cells $inst $captures $cells $masters_of $lead_target] lead combo
+    if {$lead > $lead_most} {
+      lassign [$last getLocation] x y
+      set dbu [$block getDefUnits]
+      set added [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$last getName]]]/A] \
+        -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_advance -net_name clk_advance]
+      set added [$block findInst [get_full_name $added]]
+      dict set masters_of $added $stage_cells
+      lassign [trim_cells $inst $captures [list $last $added] $masters_of $lead_target] added_lead
+      if {abs($added_lead - $lead_target) < abs($lead - $lead_target)} {
+        set lead $added_lead
+      } else {
+        remove_buffers [list [$added getName]]
+        foreach cell $cells master $combo {
+          replace_cell [$cell getName] $master
+        }
+        set lead [store_lead $inst $captures]
+      }
+    }
   }
   utl::info FLW 809 [format "%s: clock lead %.3f ns on the global routes, was %.3f." [$inst getName] $lead $before]
   if {$lead < $lead_least || $lead > $lead_most} {
