@@ -25,7 +25,8 @@ foreach port {irq status} {
   }
 
   # The chain from the pad back to the first register, through buffers and
-  # inverters of one load each
+  # inverters. The register's other loads, such as the next scan flop, keep
+  # their places and take the longer wire.
   set chain {}
   set net [[$pad findITerm c2p] getNet]
   set register ""
@@ -36,8 +37,8 @@ foreach port {irq status} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [llength [$net getITerms]] != 2} {
-      utl::error FLW 813 "$port: the pad's input is not driven through a chain of single loads."
+    if {$driver eq ""} {
+      utl::error FLW 813 "$port: the pad's input has no driver."
     }
     set master [[$driver getMaster] getName]
     if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
