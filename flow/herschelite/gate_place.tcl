@@ -74,5 +74,3 @@ if {$moved == 0} {
   utl::info FLW 776 [format "Clock gates: %d placed among their registers, moved %.1f um on average, at most %.1f um (%s)." \
     $moved [expr {$total_um / $moved}] $largest_um $largest_gate]
 }
-
-source $::env(PROJECT_ROOT)/flow/herschelite/port_registers.tcl
