@@ -352,6 +352,63 @@ foreach inst [concat $macros $stores] {
 }
 
 # ------------------------------------------------------------------------------
+# Output registers of irq and status
+# ------------------------------------------------------------------------------
+# irq and status are timed against clk at their pins with a 1.0 ns board
+# setup, which leaves about 0.6 ns at 100 MHz, and the fill's coupling on
+# the register's long wire to its pad takes most of it. Each output
+# register gets a clock tap of its own 0.15 to 0.25 ns ahead of the top's
+# mean, which its input logic, with a whole period, can spare. The sign-off
+# check of port registers allows 0.3 ns from the mean.
+set port_lead_ns    0.20
+set port_lead_least 0.15
+set port_lead_most  0.25
+foreach port {irq status} {
+  set pad ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {$pad eq ""} {
+    utl::error FLW 812 "$port reaches no pad."
+  }
+  set net [[$pad findITerm c2p] getNet]
+  set register ""
+  while {$register eq ""} {
+    set driver [net_driver [get_nets [$net getName]]]
+    if {$driver eq ""} {
+      utl::error FLW 813 "$port: the pad's input has no driver."
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+      set register $cell
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[[$block findInst [get_full_name $cell]] findITerm A] getNet]
+    } else {
+      utl::error FLW 813 "$port: the pad's input is driven by $master."
+    }
+  }
+  set clock_pin [get_pins [get_full_name $register]/CLK]
+  set before [get_property $clock_pin arrival_max_rise]
+  set inst [$block findInst [get_full_name $register]]
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -load_pins $clock_pin -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_advance -net_name clk_advance]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lassign [feed_from_tree $buffer [list $clock_pin] [expr {$top_mean - $port_lead_ns}] \
+             [expr {$top_mean - $port_lead_most}] [expr {$feed_reach_um * $dbu}] $feed_cells] net arrival
+  set lead [expr {$top_mean - $arrival}]
+  utl::info FLW 814 [format "%s: output register clocked at %.3f ns, was %.3f, %.3f ns before the top's mean." \
+    $port $arrival $before $lead]
+  if {$lead < $port_lead_least} {
+    utl::warn FLW 815 [format "%s: output register leads the top's mean by %.3f ns only." $port $lead]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # tx_model branch onto the tree
 # ------------------------------------------------------------------------------
 # The partition's view gives its own tree's latency as a clock tree path on
