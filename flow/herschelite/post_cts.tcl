@@ -357,12 +357,14 @@ foreach inst [concat $macros $stores] {
 # irq and status are timed against clk at their pins with a 1.0 ns board
 # setup, which leaves about 0.6 ns at 100 MHz, and the fill's coupling on
 # the register's long wire to its pad takes most of it. Each output
-# register gets a clock tap of its own 0.15 to 0.25 ns ahead of the top's
+# register gets a clock tap of its own 0.10 to 0.25 ns ahead of the top's
 # mean, which its input logic, with a whole period, can spare. The sign-off
 # check of port registers allows 0.3 ns from the mean.
 set port_lead_ns    0.20
-set port_lead_least 0.15
+set port_lead_least 0.10
 set port_lead_most  0.25
+# The nets that early lie near the trunk, as for the frame store.
+set port_reach_um   1500.0
 foreach port {irq status} {
   set pad ""
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -399,7 +401,14 @@ foreach port {irq status} {
     -buffer_name clk_advance -net_name clk_advance]
   set buffer [$block findInst [get_full_name $buffer]]
   lassign [feed_from_tree $buffer [list $clock_pin] [expr {$top_mean - $port_lead_ns}] \
-             [expr {$top_mean - $port_lead_most}] [expr {$feed_reach_um * $dbu}] $feed_cells] net arrival
+             [expr {$top_mean - $port_lead_most}] [expr {$port_reach_um * $dbu}] $feed_cells] net arrival
+
+  # A register that no feed clocks earlier stays on its own leaf.
+  if {$arrival > $before} {
+    remove_buffers [list [$buffer getName]]
+    estimate_parasitics -placement
+    set arrival [get_property $clock_pin arrival_max_rise]
+  }
   set lead [expr {$top_mean - $arrival}]
   utl::info FLW 814 [format "%s: output register clocked at %.3f ns, was %.3f, %.3f ns before the top's mean." \
     $port $arrival $before $lead]
