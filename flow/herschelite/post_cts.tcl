@@ -400,11 +400,15 @@ foreach port {irq status} {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_advance -net_name clk_advance]
   set buffer [$block findInst [get_full_name $buffer]]
+  set leaf [[$buffer findITerm A] getNet]
   lassign [feed_from_tree $buffer [list $clock_pin] [expr {$top_mean - $port_lead_ns}] \
              [expr {$top_mean - $port_lead_most}] [expr {$port_reach_um * $dbu}] $feed_cells] net arrival
 
   # A register that no feed clocks earlier stays on its own leaf.
   if {$arrival > $before} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $leaf
     remove_buffers [list [$buffer getName]]
     estimate_parasitics -placement
     set arrival [get_property $clock_pin arrival_max_rise]
