@@ -1671,9 +1671,12 @@ from the earliest frame-store pin.
 board setup, so their margin falls with the period, from 2.33 ns at
 85 MHz to 0.57 ns at 100 MHz (section 15.1). The sign-off extraction
 leaves out the fill, whose coupling on a long output wire takes the rest
-of that margin, so each of the two output registers is placed at the core
-edge beside its pad (line T7), and the logic in front of it takes the
-distance within its whole period. The
+of that margin, so each of the two output registers gets a clock tap of
+its own 0.10 to 0.25 ns ahead of the mean of the top's registers (line
+T7). Its input logic, with a whole period, can spare that, and the
+sign-off check of port registers allows 0.3 ns from the mean. Moving the
+registers to the core edge beside their pads was tried first and dropped,
+because before the tree it reshaped the tree (run 44). The
 output TS keeps about 8.3 ns against the forwarded clock, and the TS and
 SPI inputs are timed against their own clocks, which do not change.
 
@@ -1738,7 +1741,7 @@ measured on the release layout.
      - about 2.2% on VSS against the 2.0% share, an estimate
      - to be measured
    * - T7
-     - ``irq`` and ``status`` output registers at the core edge beside
-       their pads
+     - ``irq`` and ``status`` output registers clocked 0.10 to 0.25 ns
+       ahead of the top's mean
      - flat timing with the fill positive at both pins
      - to be measured

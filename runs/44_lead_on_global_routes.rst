@@ -92,8 +92,49 @@ drove six repair inverters and 2 mm of wire to it. The sign-off timing,
 whose extraction leaves out the fill, read +0.310 ns there, and the flat
 timing with the fill -0.075 ns.
 
-3. Outcome
+3. Output registers
+===================
+
+Two ways to win back the ``irq`` margin were tried on 44d's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 44e
+     - ``irq`` and ``status`` registers and their buffers moved to the core
+       edge beside their pads before detailed placement
+     - the tree came out reshaped: the group memory's registers at 3.1 ns,
+       the partition's branch 0.45 ns early, skew 1.128 ns, and the
+       ``u_fs3`` lead 0.21 ns routed (setup -0.096 ns); dropped
+   * - 44f
+     - each output register on a clock tap of its own 0.10 to 0.25 ns
+       ahead of the top's mean, fed from up to 1.5 mm away
+     - every check passed, below
+
+The second change leaves placement and the tree as built, and feeds only
+the two registers. Their feeds added load to two upper tree nets and made
+the frame builder's branch about 0.06 ns later, so the skew rose to
+0.694 ns, within the 0.7 ns limit by 6 ps.
+
+.. code-block:: text
+
+   irq: output register clocked at 2.362 ns, was 2.614, 0.202 ns before the top's mean.
+   status: output register clocked at 2.358 ns, was 2.587, 0.206 ns before the top's mean.
+   figures: period_ns=10 setup_slack_ns=0.094874 hold_slack_ns=0.051222
+   clock_report: slow   insertion max 2.809 ns (limit 3.5), skew 0.694 ns (limit 0.7) over 6544 sinks
+   func     slow     setup      0.100      0.000  u_core.u_frame_builder/u_fs2.dout[3]$_DFF_P_/D   (flat, fill)
+
+``irq`` now keeps +1.172 ns and ``status`` +1.022 ns in the sign-off
+timing. The routed frame-store leads are 0.473 to 0.558 ns, and the group
+memory and SCCC pins lead their earliest registers by 0.101 to 0.189 ns,
+but ``u_gm2`` by -0.019 ns, whose inputs keep their hold at the fast
+corner (+0.051 ns is the chip's worst).
+
+4. Outcome
 ==========
 
-The irq and status output registers are placed beside their pads (plan,
-section 15.4, line T7), and the release layout is built with that change.
+44f is the release layout of release 1.3 (run 45). The skew's margin of
+6 ps is the layout's thinnest figure.
