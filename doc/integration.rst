@@ -51,7 +51,7 @@ The board brings the part up as follows.
    ``scan_en`` tied low. The design assumes no order between the two
    supplies. No supply sequence of the kit's I/O cells was found or
    simulated.
-2. ``clk`` (85 MHz), ``ts_main_clk`` and ``ts_ens_clk`` are started before
+2. ``clk`` (85 or 100 MHz), ``ts_main_clk`` and ``ts_ens_clk`` are started before
    ``rst_n`` rises. Each clock domain leaves reset on the second rising edge
    of its own clock after ``rst_n`` rises, so a receiver whose clock is
    stopped stays in reset.
@@ -179,7 +179,7 @@ section 6), and the other uses with the board budgets.
      - 0
      - 0
      - high
-     - 11.76 ns
+     - 11.76 ns, or 10.0 ns in the 100 MHz grade
      - TS inputs, SPI
      - ``ts_out_*``, ``frame_pulse``, SPI, ``irq``, ``status``
    * - Scan shift
@@ -200,7 +200,7 @@ section 6), and the other uses with the board budgets.
      - 0
      - 0
      - high
-     - 11.76 ns
+     - 11.76 ns, or 10.0 ns in the 100 MHz grade
      - SPI write of CONTROL bit 3
      - STATUS bits 6 and 7, EVENTS bit 5, ``irq``
 
@@ -309,7 +309,7 @@ Every port is timed against the mean clock arrival at the partition's
 registers, with 0.35 ns of setup and 0.05 ns of hold uncertainty and 5%
 derates on cells and nets. The budgets below are those of the partition's
 constraints, where T is the ``clk`` period (11.76 ns in the functional and
-BIST modes, 50 ns in shift).
+BIST modes at 85 MHz, 10.0 ns at 100 MHz, 50 ns in shift).
 
 .. list-table::
    :header-rows: 1
@@ -317,16 +317,20 @@ BIST modes, 50 ns in shift).
    * - Ports
      - Budget
      - At 85 MHz
+     - At 100 MHz
    * - ``rst_n``, ``in_*`` (inputs), ``cfg_enable``, ``bist_start``,
        ``scan_in[1:0]``, ``scan_en`` (views only)
      - arrive at most 0.40 T after the edge, at the earliest 0
      - 4.70 ns
+     - 4.00 ns
    * - ``in_ready``, ``fix_*``, ``sts_*``, ``bist_done``, ``bist_fail``,
        ``scan_out[1:0]``
      - required 0.40 T before the edge, held 0 after it
      - 4.70 ns
+     - 4.00 ns
    * - every output
      - load of 0.06 pF
+     -
      -
 
 The 0.40 T left to the chip on each side is about twice the estimated cost

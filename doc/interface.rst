@@ -23,7 +23,7 @@ The signal pins are listed below. Inputs are ``sg13g2_IOPadIn`` and outputs
    * - ``clk``
      - in
      - south (corner)
-     - Core clock, 85 MHz
+     - Core clock, 85 MHz, or 100 MHz in the 100 MHz grade
    * - ``rst_n``
      - in
      - north
@@ -264,9 +264,12 @@ VERSION and CONTROL bit 4 (section 4.1).
 
 The revisions are told apart by VERSION, as the table below gives.
 Revision 0x11 keeps the pins and every other register of revision 0x10.
-Release 1.1 made it as a metal-only change of release 1.0, and release 1.2
-builds it from the sources with the same registers and behaviour at the
-pins.
+Release 1.1 made it as a metal-only change of release 1.0, and releases
+1.2 and 1.3 build it from the sources with the same registers and
+behaviour at the pins. Release 1.3 is offered in two speed grades, with
+``clk`` at 85 MHz or at 100 MHz, and nothing at the pins but the core
+clock's period and the forwarded clock's, a quarter of it, differs
+between them.
 
 .. list-table::
    :header-rows: 1
