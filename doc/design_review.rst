@@ -401,9 +401,10 @@ to capture, reset release) and against the budgets. It stopped at five
        earliest one, taking that from the read, and a gated leaf fed from
        above its gate would lose its gating.
      - Medium
-     - No leaf is moved after the taps. The frame-store lead is set on the
-       global routes to 0.49 to 0.56 ns routed, so that the latest sink
-       stays within the limit of the earliest frame-store pin. A tried
+     - No leaf is moved after the taps. The frame-store lead is trimmed on
+       the global routes to 0.36 to 0.45 ns there, about 0.42 to 0.53 ns
+       routed, so that the latest sink stays within the limit of the
+       earliest frame-store pin. A tried
        late-leaf feed moved 178 gated leaves on estimates and was dropped
        (run 43).
      - The clock report's skew and each macro's advance, and the worst
@@ -422,7 +423,9 @@ to capture, reset release) and against the budgets. It stopped at five
        table, and 5% derate on the uncommon clock path takes about
        0.02 ns more, while the sign-off extraction leaves out the fill.
      - Low
-     - The lead is set to 0.49 to 0.56 ns once routed, which keeps about
-       +0.07 to +0.14 ns with the fill.
+     - The lead is trimmed on the global routes, and each frame-store
+       read is judged by the flat timing with the fill. The release
+       layout's leads are 0.403 to 0.558 ns routed, and its worst read
+       keeps +0.100 ns flat with the fill (run 45).
      - The flat timing at 10 ns with the fill: every frame-store read at
        or above 0 ns.

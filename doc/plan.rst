@@ -1608,17 +1608,17 @@ the registers around it, which stand on both sides of the macro. The
 capture registers of a frame-store macro span up to 0.11 ns, and the
 macro's clock pin led the earliest of them by only 0.06 ns (``u_fs2``) to
 0.19 ns (``u_fs0``), so the read saw little of the advance. From release
-1.3 each frame-store macro is clocked 0.49 to 0.56 ns ahead of its
+1.3 each frame-store macro is clocked 0.42 to 0.53 ns ahead of its
 earliest capture register once routed (line T1), measured from that
-register and not from a mean, which leaves about +0.07 to +0.14 ns on the
-read. The tap takes every clock pin of the macro, so ``A_BIST_CLK``, on
+register and not from a mean, which leaves about 0 to +0.11 ns on the read
+with the fill. The tap takes every clock pin of the macro, so ``A_BIST_CLK``, on
 which the macro reads during the March, moves with ``A_CLK`` on the same
 buffer and net. The tree step sets the tap on placement estimates, which
 read the lead up to 0.3 ns off, so the lead is trimmed again on the global
 routes, where the macro pins read within 0.03 ns of the extracted layout
 and the capture registers about 0.09 ns early: the tap's last buffer is
-resized, and a stage in front of it is resized or added, until the lead
-reads 0.40 to 0.47 ns there.
+resized together with a stage in front of it, and a stage is added where
+it helps, until the lead reads 0.36 to 0.45 ns there.
 
 The advance costs setup at the macro's inputs one for one. Their worst
 setup slack at 10 ns is +0.93 ns (``u_fs0`` write enable), so it keeps
@@ -1714,34 +1714,37 @@ measured on the release layout.
      - Estimate
      - Measured
    * - T1
-     - Frame-store clock pins 0.49 to 0.56 ns ahead of their earliest
+     - Frame-store clock pins 0.42 to 0.53 ns ahead of their earliest
        capture register once routed, trimmed on the global routes
-     - read +0.07 to +0.14 ns at 10 ns with the fill
-     - to be measured
+     - read 0 to +0.11 ns at 10 ns with the fill
+     - leads 0.403 to 0.558 ns routed; read +0.095 ns at sign-off and
+       +0.100 ns flat with the fill (run 45)
    * - T2
      - Layout flow at 10 ns, so that synthesis and repair close the lane
        enable and the other paths at the grade's period
      - every other path at or above 0 ns
-     - to be measured
+     - @@T2@@
    * - T3
      - No late leaf moved, the skew held by the frame-store lead
      - skew at most about 0.68 ns
-     - to be measured
+     - 0.694 ns at the slow corner, 0.327 ns at the fast (run 45)
    * - T4
      - Clock taps moved only onto tree nets of six loads or fewer
      - every leaf keeps one free load
-     - to be measured
+     - no ``clk`` leaf over seven loads; two ``ts_main_clk`` leaves of the
+       tree builder's own drive eight FIFO entry gates (run 45)
    * - T5
      - Forwarded clock's own bound one core period later
      - flat timing positive at ``ts_out_clk``
-     - to be measured
+     - @@T5@@
    * - T6
      - Static drop and current density on the bench's BIST run at both
        grades
      - about 2.2% on VSS against the 2.0% share, an estimate
-     - to be measured
+     - 1.35% on VDD and 1.47% on VSS at 85 MHz, @@T6@@ at 100 MHz (run 45)
    * - T7
      - ``irq`` and ``status`` output registers clocked 0.10 to 0.25 ns
        ahead of the top's mean
      - flat timing with the fill positive at both pins
-     - to be measured
+     - ``irq`` +1.172 ns and ``status`` +1.022 ns at sign-off at 10 ns
+       (run 45)

@@ -128,7 +128,7 @@ the frame builder's branch about 0.06 ns later, so the skew rose to
    func     slow     setup      0.100      0.000  u_core.u_frame_builder/u_fs2.dout[3]$_DFF_P_/D   (flat, fill)
 
 ``irq`` now keeps +1.172 ns and ``status`` +1.022 ns in the sign-off
-timing. The routed frame-store leads are 0.473 to 0.558 ns, and the group
+timing. The routed frame-store leads are 0.403 to 0.558 ns, and the group
 memory and SCCC pins lead their earliest registers by 0.101 to 0.189 ns,
 but ``u_gm2`` by -0.019 ns, whose inputs keep their hold at the fast
 corner (+0.051 ns is the chip's worst).

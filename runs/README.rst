@@ -276,3 +276,53 @@ decided something.
      - 0
      - 0.623 chip, 0.138 ``tx_model``
      - ``40_release_1_2.rst``
+   * - 41
+     - both
+     - release 1.2's layout timed at 10 ns before any change (100 MHz configurations), and its BIST drop at 85 MHz
+     - -0.222 chip (sign-off, 10 ns); -0.353 flat with the fill
+     - -10.25
+     - +0.063 (fast, sign-off)
+     - not rerouted
+     - not rerouted
+     - 0.623 chip, 0.138 ``tx_model``
+     - ``41_release_1_2_at_10ns.rst``
+   * - 42
+     - both
+     - both levels built by the flow at 10 ns, no other change
+     - -0.174 chip, +1.590 ``tx_model`` (sign-off, 10 ns)
+     - -7.931
+     - +0.019 ``tx_model`` (fast, sign-off)
+     - not reported
+     - 0 (router)
+     - not judged
+     - ``42_flow_at_10ns.rst``
+   * - 43
+     - herschelite
+     - trials 43a to 43d: frame-store lead from the earliest capture register, set by the tree step
+     - +0.256 (43b), +0.135 (43d) (sign-off, 10 ns)
+     - 0
+     - +0.050 (43b), +0.018 (43d) (fast)
+     - not reported
+     - 0 (router)
+     - not judged
+     - ``43_frame_store_lead.rst``
+   * - 44
+     - herschelite
+     - trials 44a to 44f: lead trimmed on the global routes, capacitance margin, output registers
+     - +0.095 (44f, sign-off, 10 ns); +0.100 flat with the fill
+     - 0
+     - +0.051 (44f, fast)
+     - not reported
+     - 0 (router)
+     - not judged
+     - ``44_lead_on_global_routes.rst``
+   * - 45
+     - both
+     - release 1.3: the steps of make signoff from an empty build folder at both grades, release bars
+     - @@R45S@@
+     - 0
+     - @@R45H@@
+     - not reported
+     - 0
+     - 0.615 chip, 0.140 ``tx_model``
+     - ``45_release_1_3.rst``

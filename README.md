@@ -1,7 +1,8 @@
 # Herschelite-MHPP
 
 Herschelite-MHPP is an ATSC M/H preprocessor for 8VSB exciter feeds, built as
-a full chip in IHP SG13G2 at 85 MHz. It merges a main-service transport stream
+a full chip in IHP SG13G2, signed off from one layout at the specification's
+85 MHz and at a 100 MHz speed grade. It merges a main-service transport stream
 with an M/H ensemble stream into the 19.39 Mb/s stream from which every
 transmitter of a single-frequency network emits identical 8VSB. The RS frame
 builder, SCCC encoder and group formatter place the ensemble into 118-packet
@@ -12,20 +13,106 @@ sequence. The chip holds about 31,000 standard cells, ten SRAM macros and a
 
 ![Routed chip](doc/herschelite_routed.png)
 
-The picture shows the routed chip of release 1.2 (run 40,
+The picture shows the routed chip of release 1.3 (run 45,
 `runs/README.rst`), without its supply grid: the frame store in the
 southwest, the group memory along the north edge, the SCCC block above the
 frame store and `tx_model` in the southeast.
 
 ## Status
 
-Three releases stand. The table below gives each with its commit and run.
+Four releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
+| 1.3 | 0x11 | 70a6d6d | 45 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars @@BARS@@ | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
 | 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
 | 1.0 | 0x10 | 3d5a004 | 32 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | the first release |
+
+### Release 1.3
+
+Release 1.3 is commit 70a6d6d, signed off by run 45. One layout is signed
+off at two speed grades, each a level of its own on the same netlists,
+DEFs and GDS: `tx_model` and `herschelite` with `clk` at 11.76 ns, and
+`tx_model_100` and `herschelite_100` with `clk` at 10.0 ns and `ts_out_clk`
+at 40 ns. Function, registers, bench and VERSION (0x11) are release 1.2's.
+The steps of `make signoff` ran from a clean checkout of 70a6d6d with an
+empty build folder. Both levels were built to GDS, and the sign-off command
+gave SIGNOFF PASS at `tx_model` (29 checks), `herschelite` (30),
+`tx_model_100` (29) and `herschelite_100` (@@C100N@@), each at every mode
+and corner, with the power goal of at most 17.9 mW met at both grades.
+@@STEPS@@ The commits after 70a6d6d change only documents and run records.
+
+The plan's section 15 gives the timing of the 100 MHz grade: the paths of
+release 1.2's layout over 10 ns, the frame-store read budget, the skew
+with the macro clock advance, the ports at 10 ns, and each change with its
+estimate and measured figure. The design review (section 5) holds the ten
+findings on that section. The layout flow closes at 10 ns. Each
+frame-store macro's clock pins, `A_CLK` and `A_BIST_CLK` on one tap, lead
+their earliest capture register by 0.40 to 0.56 ns once routed, set by the
+tree step and trimmed on the global routes. The `irq` and `status` output
+registers have a clock tap of their own about 0.2 ns ahead of the mean.
+Clock taps move only onto tree nets of six loads or fewer, and the
+forwarded clock's own bound is one core period later than before, since
+the receiver needs only the data window at the pins that the port budgets
+check.
+
+The table below gives the targets against release 1.2 and both grades of
+release 1.3. Release 1.3's figures come from run 45, release 1.2's from
+run 40, and releases 1.0 and 1.1 are in runs 32 and 36.
+
+| Target | Limit | Release 1.2 (85 MHz) | Release 1.3, 85 MHz | Release 1.3, 100 MHz | Source |
+|---|---|---|---|---|---|
+| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.42 mW | 13.33 mW | @@P100@@ mW | sign-off power and goals |
+| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.538 ns | +1.855 ns (func, bist) | @@S100@@ ns (func, bist) | sign-off slack |
+| Setup, `tx_model` | slack >= 0 | +3.108 ns | +3.350 ns | +1.590 ns | sign-off slack |
+| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.056 and +0.046 ns | +0.051 and +0.019 ns | @@H100@@ and +0.019 ns | sign-off slack |
+| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.407, +0.051 ns | +1.860, +0.024 ns | @@F100@@ | own flat timing |
+| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.33 ns setup | margin 2.78 ns setup, 2.60 ns hold | margin @@IRQ100@@ | board-timing sheets |
+| Insertion delay, clock pad to every sink | <= 3.5 ns | 2.772 ns | 2.809 ns slow, 1.318 ns fast | the same layout | own clock report |
+| Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.423 ns | 0.694 ns slow, 0.327 ns fast | the same layout | own clock report |
+| Hold buffers | < 10% of cell area | 2.48% | 2.22% | the same layout | own clock report |
+| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.28%, 0.31% | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | @@IR100@@; `tx_model` 0.028%, 0.030% | sign-off ir |
+| Static IR drop, at-speed BIST over the March | the same | not run | 1.35%, 1.47%; `tx_model` 0.041%, 0.035% | @@IRB100@@; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
+| Current density, worst share of the limit | within the technology LEF | 0.080 | 0.106 chip (VDD, Metal1), 0.049 `tx_model`; BIST @@CDB85@@ | @@CD100@@ | own current-density check |
+| Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,739 cycles | @@ENC100@@ cycles | bench run `workload` |
+| Mutants at a release, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | @@MUT100@@ | sign-off mutants |
+| Mutants at a release, `tx_model` | the same | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
+| Full scan | every flip-flop on a chain | 5,593 and 1,355 | 5,593 and 1,355 on eight chains, none off | the same layout | own scan shift check |
+| DRC, LVS | clean, no waiver | clean | clean at both levels, with the fill | the same GDS | sign-off drc and lvs |
+| Sign-off | SIGNOFF PASS at every level | run 40 | SIGNOFF PASS | SIGNOFF PASS | run 45 |
+
+The workload power splits as below at the slow corner, in mW, with the
+partition counted at its own run of the same grade.
+
+| Group | Release 1.2 | Release 1.3, 85 MHz | Release 1.3, 100 MHz |
+|---|---|---|---|
+| Clock network of the chip | 1.74 | 1.76 | @@PC@@ |
+| Sequential of the chip | 2.77 | 2.77 | @@PS@@ |
+| Combinational of the chip | 0.40 | 0.40 | @@PB@@ |
+| SRAMs and `tx_model` | 4.59 | 4.49 | @@PM@@ |
+| Pads | 3.91 | 3.91 | @@PP@@ |
+| Total | 13.42 | 13.33 | @@P100@@ |
+
+At the typical corner the chip takes 15.39 mW at 85 MHz and @@PT100@@ mW at
+100 MHz with the partition at its slow figure, or about @@PTE85@@ and
+@@PTE100@@ mW with the partition's typical 4.50 and 5.30 mW (estimates).
+Over the March passes of the bench's bist run the chip draws 53.3 mW at
+85 MHz and @@PB100@@ mW at 100 MHz, and the partition's own BIST 10.9 and
+12.8 mW.
+
+`signoff/pending` holds one row of the project's own, `fill_parasitics`,
+whose reason starts with `tool:`. The sign-off command's extraction reads
+the fill shapes of the DEFs and leaves them out, so its timing at both
+grades is without the fill's coupling. Version 1.6d still does so: on
+release 1.3's partition it gave the same parasitics with and without the
+fill, every line after the header alike (run 45). The project's flat
+timing of both levels on the router's extraction of the filled DEFs, at
+both periods, stands in, and passes.
+
+The board-timing sheets of both grades, the clock report, the pad list
+and the hand-off views (`make handoff`, one set of layout views with an
+SDC per mode for each grade) in this checkout are those of release 1.3.
 
 ### Release 1.2
 
@@ -37,8 +124,11 @@ every corner, with the chip's new goal of at most 17.9 mW of workload
 power, and every check of the project's own. `make release` then
 passed the sign-off command's release bars at both levels (run 40): SIGNOFF
 PASS at `tx_model` (30 checks, on its own bench alone) and at `herschelite`
-(31 checks). The commits after 538f008 change only documents and run
-records.
+(31 checks). Release 1.2 still builds from its commit to GDS and
+hand-off views with `make signoff` and `make handoff`, and its sign-off
+stands on run 40: a sign-off run at 538f008 now fails its lock check,
+because the lock also holds the 100 MHz grade's limits, which that commit
+does not carry.
 
 Release 1.2 keeps revision 0x11's function and bench (VERSION 0x11). The
 patch of release 1.1 is folded into the sources, and the chip is placed,
@@ -58,7 +148,7 @@ TS's setup margin is 13.58 ns; a hook pads the SPI inputs' hold, so
 IRQ_ACTIVE_LOW bit's too, stands on a chain. The partition is unchanged,
 and its layout is byte for byte that of releases 1.0 and 1.1.
 
-The table below gives the targets against the three releases. Release
+The table below gives the targets against the three releases up to 1.2. Release
 1.2's figures come from run 40, release 1.1's from run 36 and release
 1.0's from run 32, unless another run is named. Where one figure is given
 for 1.0 and 1.1, both releases have it.
@@ -101,16 +191,6 @@ At the typical corner the chip takes 15.46 mW with the partition at its
 slow figure, or about 16.32 mW with the partition's typical 4.62 mW (an
 estimate, plan, section 14.5), against 26.76 mW for release 1.1.
 
-`signoff/pending` holds one row of the project's own, `fill_parasitics`,
-whose reason starts with `tool:`. The sign-off command's extraction reads
-the fill shapes of the DEFs and leaves them out, so its timing is without
-the fill's coupling, as version 1.6d still does (run 40). The project's
-flat timing of both levels on the router's extraction of the filled DEFs
-stands in, and passes.
-
-The board-timing sheet, clock report, pad list and hand-off views
-(`make handoff`) are those of release 1.2.
-
 ### Releases 1.1 and 1.0
 
 Release 1.1 is commit 9426263 (run 36) and release 1.0 commit 3d5a004
@@ -127,9 +207,23 @@ reserve and the metal-only procedure of the plan's section 12.
 
 ### Closed
 
-- Specification, interface, design review, pad list, board-timing sheet,
-  clock report and integration notes (`doc/`), with the reference model and
-  its generated cases (`model/`, `tests/cases/`), all of release 1.2.
+- Specification, interface, design review, pad list, board-timing sheets
+  of both grades, clock report and integration notes (`doc/`), with the
+  reference model and its generated cases (`model/`, `tests/cases/`), all
+  of release 1.3.
+- The 100 MHz grade on the same layout: four sign-off configurations, the
+  grade constraints at 10 ns, the layout flow closed at 10 ns, and the
+  timing section of the plan (section 15) written from release 1.2's
+  layout timed at 10 ns before any change and reviewed (design review,
+  section 5, findings 24 to 33, each with its fix and cover).
+- The frame-store clock lead measured from each macro's earliest capture
+  register and trimmed on the global routes, the output registers' own
+  clock taps, taps moved only onto tree nets of six loads or fewer, and the
+  forwarded clock's bound derived from what the receiver needs (plan,
+  section 15.5, lines T1 to T7, with their measured figures).
+- Static drop and current density on the bench's at-speed BIST run over
+  its March passes at both grades (`make signoff` steps `bist-*` and
+  `check-current-bist`), within the 2.0% share.
 - Full RTL of both levels with all ten SRAMs at their mission sizes, with
   revision 0x11 in the sources. RTL freeze is declared in the plan
   (section 10).
@@ -159,11 +253,13 @@ reserve and the metal-only procedure of the plan's section 12.
   clock leaves near them (plan, section 12).
 - The project's own checks, each shown to fail on a bad input: equivalence
   of the placed netlists, the four-state reset simulation, the scan shift
-  through all eight chains, the floorplan and scan check, the clock report,
-  flat timing in every mode on the filled parasitics, current density, the
-  spare cells, the pad list and the board-timing sheet.
+  through all eight chains, the floorplan and scan check, the clock report
+  with each macro's advance, flat timing in every mode on the filled
+  parasitics at both periods, current density, the spare cells, the pad
+  list, the board-timing sheet of each grade and the hand-off.
 - Hand-off views of both levels by `make handoff` (GDS, LEF, Liberty per
-  corner, netlist, SPEF per corner, SDC per mode) with a manifest.
+  corner, netlist, SPEF per corner, SDC per mode for each grade) with a
+  manifest.
 
 ### Open
 
@@ -198,9 +294,10 @@ reserve and the metal-only procedure of the plan's section 12.
   model feed loses. Assertions added in the RTL fail on the read enable,
   the reader's phase and the lost range in RTL simulation, but the
   mutant check does not run them.
-- The bench's twelve runs take 42 s together, over the sign-off command's
-  guide of 40 s, because every gated clock costs simulation time. Nothing
-  fails on it, and the gate simulation and mutants run longer.
+- The chip bench's twelve runs take 66 s together at 85 MHz in the
+  sign-off runs, over the sign-off command's guide of 40 s, because every
+  gated clock costs simulation time. Nothing fails on it, and the gate
+  simulation and mutants run longer.
 - The datapath clock's stop rule of the interface (section 7.3) is checked
   by no bench, since the benches do not reach inside the design.
 - The exciters must clear their interleaver and trellis state at the same
@@ -220,14 +317,24 @@ reserve and the metal-only procedure of the plan's section 12.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
-- The skew over both levels rose from 0.333 to 0.423 ns with the wider
-  clusters of the tree for power, within the limit of 0.7 ns, and the
-  chip's routed clock wire grew by 14%.
-- The nearest clock leaf with a free load of 45 of the 53 spare
+- The skew over both levels is 0.694 ns at the slow corner, within the
+  0.7 ns limit by 6 ps, because the frame store's clock pins now lead its
+  capture registers, which are among the latest sinks, by up to 0.56 ns,
+  and the output registers' feeds made the frame builder's branch about
+  0.06 ns later (run 44). It is the layout's thinnest figure, and a change
+  to the tree must be judged against it.
+- The group memory `u_gm2` clock pin trails its earliest register by
+  0.019 ns, so its hold lead of release 1.2 is gone. Its inputs keep their
+  hold at the fast corner, and the chip's worst hold there is +0.051 ns.
+  The partition's own fast hold is +0.019 ns.
+- The nearest clock leaf with a free load of 42 of the 53 spare
   flip-flops is behind a clock gate, so a metal-only change that uses such
   a spare must check that the gate opens on every cycle that the new
   register loads, or take a leaf that no gate stops (plan, section 12.3;
-  design review, finding 22). One of the 1,007 leaves carries eight loads.
+  design review, finding 22). No `clk` leaf carries eight loads, but
+  two leaves of the `ts_main_clk` tree each drive eight of the receiver
+  FIFO's entry gates, as the tree builder made them; the spare report
+  reads 1,029 of 1,031 leaves with a free load.
 - The typical-corner power of the chip with the partition at its typical
   figure is an estimate, because the sign-off command counts the partition
   at its slow run in both corners.
