@@ -1723,7 +1723,7 @@ measured on the release layout.
      - Layout flow at 10 ns, so that synthesis and repair close the lane
        enable and the other paths at the grade's period
      - every other path at or above 0 ns
-     - @@T2@@
+     - every other setup path +0.597 ns or more (a column lane); the lane enable of run 41 met (run 45)
    * - T3
      - No late leaf moved, the skew held by the frame-store lead
      - skew at most about 0.68 ns
@@ -1736,12 +1736,12 @@ measured on the release layout.
    * - T5
      - Forwarded clock's own bound one core period later
      - flat timing positive at ``ts_out_clk``
-     - @@T5@@
+     - positive in every mode, the worst endpoint a frame-store read at +0.100 ns, ``ts_out_clk`` above it (run 45)
    * - T6
      - Static drop and current density on the bench's BIST run at both
        grades
      - about 2.2% on VSS against the 2.0% share, an estimate
-     - 1.35% on VDD and 1.47% on VSS at 85 MHz, @@T6@@ at 100 MHz (run 45)
+     - 1.35% on VDD and 1.47% on VSS at 85 MHz, 1.51% on VDD and 1.65% on VSS at 100 MHz (run 45)
    * - T7
      - ``irq`` and ``status`` output registers clocked 0.10 to 0.25 ns
        ahead of the top's mean

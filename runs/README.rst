@@ -319,9 +319,9 @@ decided something.
    * - 45
      - both
      - release 1.3: the steps of make signoff from an empty build folder at both grades, release bars
-     - @@R45S@@
+     - +0.095 chip at 100 MHz, +1.855 at 85 MHz, +1.590 and +3.350 ``tx_model`` (sign-off); +0.100 flat with the fill at 10 ns
      - 0
-     - @@R45H@@
+     - +0.051 chip, +0.019 ``tx_model`` (fast, sign-off); +0.024 flat
      - not reported
      - 0
      - 0.615 chip, 0.140 ``tx_model``

@@ -3,20 +3,38 @@ herschelite,bench_build_cycles_half,93195
 herschelite,bench_build_cycles_mixed,93195
 herschelite,bench_build_cycles_quarter,93195
 herschelite,bench_encode_cycles,11739
-herschelite,cell_area_um2,623446
+herschelite,cell_area_um2,615357
 herschelite,core_area_um2,9.14458e+06
 herschelite,die_area_um2,1.40625e+07
-herschelite,excepted_endpoints,910
+herschelite,excepted_endpoints,840
 herschelite,exceptions,17
-herschelite,hold_slack_ns,0.055934
+herschelite,hold_slack_ns,0.051222
 herschelite,max_delays_ns,48.76
 herschelite,multicycles,6
 herschelite,period_ns,11.76
-herschelite,power_mw,13.4151
-herschelite,setup_slack_ns,1.53842
-herschelite,synth_cells,25367
-herschelite,timed_endpoints,64858
-herschelite,wire_length_um,3.0363e+06
+herschelite,power_mw,13.3307
+herschelite,setup_slack_ns,1.85487
+herschelite,synth_cells,25392
+herschelite,timed_endpoints,64856
+herschelite,wire_length_um,2.96834e+06
+herschelite_100,bench_build_cycles_half,93195
+herschelite_100,bench_build_cycles_mixed,93195
+herschelite_100,bench_build_cycles_quarter,93195
+herschelite_100,bench_encode_cycles,11743
+herschelite_100,cell_area_um2,615357
+herschelite_100,core_area_um2,9.14458e+06
+herschelite_100,die_area_um2,1.40625e+07
+herschelite_100,excepted_endpoints,840
+herschelite_100,exceptions,17
+herschelite_100,hold_slack_ns,0.051222
+herschelite_100,max_delays_ns,47
+herschelite_100,multicycles,6
+herschelite_100,period_ns,10
+herschelite_100,power_mw,15.4163
+herschelite_100,setup_slack_ns,0.094874
+herschelite_100,synth_cells,25392
+herschelite_100,timed_endpoints,64856
+herschelite_100,wire_length_um,2.96834e+06
 herschelite_eco,bench_build_cycles_half,93195
 herschelite_eco,bench_build_cycles_mixed,93195
 herschelite_eco,bench_build_cycles_quarter,93195
@@ -35,15 +53,27 @@ herschelite_eco,setup_slack_ns,1.27642
 herschelite_eco,synth_cells,25076
 herschelite_eco,timed_endpoints,64672
 herschelite_eco,wire_length_um,2.84794e+06
-tx_model,cell_area_um2,138038
+tx_model,cell_area_um2,140208
 tx_model,core_area_um2,1.22889e+06
 tx_model,die_area_um2,1.2768e+06
 tx_model,excepted_endpoints,0
 tx_model,exceptions,5
-tx_model,hold_slack_ns,0.046025
+tx_model,hold_slack_ns,0.018583
 tx_model,period_ns,11.76
-tx_model,power_mw,3.75922
-tx_model,setup_slack_ns,3.10809
-tx_model,synth_cells,5326
+tx_model,power_mw,3.66241
+tx_model,setup_slack_ns,3.35015
+tx_model,synth_cells,5325
 tx_model,timed_endpoints,12803
-tx_model,wire_length_um,461693
+tx_model,wire_length_um,502129
+tx_model_100,cell_area_um2,140208
+tx_model_100,core_area_um2,1.22889e+06
+tx_model_100,die_area_um2,1.2768e+06
+tx_model_100,excepted_endpoints,0
+tx_model_100,exceptions,5
+tx_model_100,hold_slack_ns,0.018583
+tx_model_100,period_ns,10
+tx_model_100,power_mw,4.30433
+tx_model_100,setup_slack_ns,1.59015
+tx_model_100,synth_cells,5325
+tx_model_100,timed_endpoints,12803
+tx_model_100,wire_length_um,502129

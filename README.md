@@ -24,7 +24,7 @@ Four releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
-| 1.3 | 0x11 | 70a6d6d | 45 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars @@BARS@@ | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
+| 1.3 | 0x11 | 70a6d6d | 45 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at `tx_model` and `tx_model_100`; the chip levels' release bars did not finish | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
 | 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
 | 1.0 | 0x10 | 3d5a004 | 32 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | the first release |
@@ -39,9 +39,20 @@ at 40 ns. Function, registers, bench and VERSION (0x11) are release 1.2's.
 The steps of `make signoff` ran from a clean checkout of 70a6d6d with an
 empty build folder. Both levels were built to GDS, and the sign-off command
 gave SIGNOFF PASS at `tx_model` (29 checks), `herschelite` (30),
-`tx_model_100` (29) and `herschelite_100` (@@C100N@@), each at every mode
+`tx_model_100` (29) and `herschelite_100` (30), each at every mode
 and corner, with the power goal of at most 17.9 mW met at both grades.
-@@STEPS@@ The commits after 70a6d6d change only documents and run records.
+The typical-corner and at-speed BIST power and drop of every level, the
+project's own checks at both grades, the pad list, both board-timing
+sheets, the clock report and the hand-off passed. `make signoff` ran
+through the 85 MHz chip, and the remaining steps then ran as the same make
+targets side by side, to finish within the working day (run 45). The
+release bars passed at `tx_model` (30 checks) and `tx_model_100` (30). At
+the chip they did not finish: the 85 MHz run was stopped by the machine
+running out of memory with three chip runs at once, and the 100 MHz run
+had passed 27 of its checks, DRC and LVS among them, with mutants, levels,
+goals and record still to run, when the session's working time ended. The
+chip's whole sign-off runs, which passed at both grades, hold the same
+mutant and coverage figures (29 of 30 and 16 of 20, 99.2% of lines). The commits after 70a6d6d change only documents and run records.
 
 The plan's section 15 gives the timing of the 100 MHz grade: the paths of
 release 1.2's layout over 10 ns, the frame-store read budget, the skew
@@ -63,20 +74,20 @@ run 40, and releases 1.0 and 1.1 are in runs 32 and 36.
 
 | Target | Limit | Release 1.2 (85 MHz) | Release 1.3, 85 MHz | Release 1.3, 100 MHz | Source |
 |---|---|---|---|---|---|
-| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.42 mW | 13.33 mW | @@P100@@ mW | sign-off power and goals |
-| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.538 ns | +1.855 ns (func, bist) | @@S100@@ ns (func, bist) | sign-off slack |
+| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.42 mW | 13.33 mW | 15.42 mW | sign-off power and goals |
+| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.538 ns | +1.855 ns (func, bist) | +0.095 ns (func, bist) | sign-off slack |
 | Setup, `tx_model` | slack >= 0 | +3.108 ns | +3.350 ns | +1.590 ns | sign-off slack |
-| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.056 and +0.046 ns | +0.051 and +0.019 ns | @@H100@@ and +0.019 ns | sign-off slack |
-| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.407, +0.051 ns | +1.860, +0.024 ns | @@F100@@ | own flat timing |
-| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.33 ns setup | margin 2.78 ns setup, 2.60 ns hold | margin @@IRQ100@@ | board-timing sheets |
+| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.056 and +0.046 ns | +0.051 and +0.019 ns | +0.051 and +0.019 ns | sign-off slack |
+| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.407, +0.051 ns | +1.860, +0.024 ns | +0.100, +0.024 ns | own flat timing |
+| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.33 ns setup | margin 2.78 ns setup, 2.60 ns hold | margin 1.02 ns setup (slow) | board-timing sheets |
 | Insertion delay, clock pad to every sink | <= 3.5 ns | 2.772 ns | 2.809 ns slow, 1.318 ns fast | the same layout | own clock report |
 | Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.423 ns | 0.694 ns slow, 0.327 ns fast | the same layout | own clock report |
 | Hold buffers | < 10% of cell area | 2.48% | 2.22% | the same layout | own clock report |
-| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.28%, 0.31% | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | @@IR100@@; `tx_model` 0.028%, 0.030% | sign-off ir |
-| Static IR drop, at-speed BIST over the March | the same | not run | 1.35%, 1.47%; `tx_model` 0.041%, 0.035% | @@IRB100@@; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
-| Current density, worst share of the limit | within the technology LEF | 0.080 | 0.106 chip (VDD, Metal1), 0.049 `tx_model`; BIST @@CDB85@@ | @@CD100@@ | own current-density check |
-| Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,739 cycles | @@ENC100@@ cycles | bench run `workload` |
-| Mutants at a release, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | @@MUT100@@ | sign-off mutants |
+| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.28%, 0.31% | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | sign-off ir |
+| Static IR drop, at-speed BIST over the March | the same | not run | 1.35%, 1.47%; `tx_model` 0.041%, 0.035% | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
+| Current density, worst share of the limit | within the technology LEF | 0.080 | 0.106 chip (VDD, Metal1), 0.049 `tx_model`; BIST 0.427 chip (VSS, TopMetal1) | 0.124 chip (VDD, Metal1), 0.057 `tx_model`; BIST 0.476 chip (VSS, TopMetal1) | own current-density check |
+| Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,739 cycles | 11,743 cycles | bench run `workload` |
+| Mutants at a release, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
 | Mutants at a release, `tx_model` | the same | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
 | Full scan | every flip-flop on a chain | 5,593 and 1,355 | 5,593 and 1,355 on eight chains, none off | the same layout | own scan shift check |
 | DRC, LVS | clean, no waiver | clean | clean at both levels, with the fill | the same GDS | sign-off drc and lvs |
@@ -87,18 +98,18 @@ partition counted at its own run of the same grade.
 
 | Group | Release 1.2 | Release 1.3, 85 MHz | Release 1.3, 100 MHz |
 |---|---|---|---|
-| Clock network of the chip | 1.74 | 1.76 | @@PC@@ |
-| Sequential of the chip | 2.77 | 2.77 | @@PS@@ |
-| Combinational of the chip | 0.40 | 0.40 | @@PB@@ |
-| SRAMs and `tx_model` | 4.59 | 4.49 | @@PM@@ |
-| Pads | 3.91 | 3.91 | @@PP@@ |
-| Total | 13.42 | 13.33 | @@P100@@ |
+| Clock network of the chip | 1.74 | 1.76 | 2.04 |
+| Sequential of the chip | 2.77 | 2.77 | 3.21 |
+| Combinational of the chip | 0.40 | 0.40 | 0.45 |
+| SRAMs and `tx_model` | 4.59 | 4.49 | 5.21 |
+| Pads | 3.91 | 3.91 | 4.51 |
+| Total | 13.42 | 13.33 | 15.42 |
 
-At the typical corner the chip takes 15.39 mW at 85 MHz and @@PT100@@ mW at
-100 MHz with the partition at its slow figure, or about @@PTE85@@ and
-@@PTE100@@ mW with the partition's typical 4.50 and 5.30 mW (estimates).
+At the typical corner the chip takes 15.39 mW at 85 MHz and 17.79 mW at
+100 MHz with the partition at its slow figure, or about 16.23 and
+18.78 mW with the partition's typical 4.50 and 5.30 mW (estimates).
 Over the March passes of the bench's bist run the chip draws 53.3 mW at
-85 MHz and @@PB100@@ mW at 100 MHz, and the partition's own BIST 10.9 and
+85 MHz and 59.6 mW at 100 MHz, and the partition's own BIST 10.9 and
 12.8 mW.
 
 `signoff/pending` holds one row of the project's own, `fill_parasitics`,
@@ -263,6 +274,15 @@ reserve and the metal-only procedure of the plan's section 12.
 
 ### Open
 
+- The release bars of the chip levels did not finish in run 45: the
+  85 MHz run was stopped by the machine running out of memory with three
+  chip runs side by side, and the 100 MHz run had passed 27 checks, DRC and
+  LVS among them, when the working time ended. `make release` (one run at
+  a time) is the next step for both. The partitions' release bars passed
+  at both grades.
+- The make signoff of run 45 was not one invocation from start to end:
+  after the 85 MHz chip its remaining steps ran as the same make targets
+  side by side, with lock files of their own.
 - The sign-off command's extraction leaves out the fill that each level's
   DEF holds, so its timing of both levels is without the fill, and so are
   the partition's timing views, the board-timing sheet and the clock
