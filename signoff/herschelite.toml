@@ -64,6 +64,10 @@ name = "tx_model"
 lef  = "build/tx_model/views/tx_model.lef"
 gds  = "build/tx_model/final.gds"
 lib  = { slow = "build/tx_model/views/tx_model_slow.lib", typical = "build/tx_model/views/tx_model_typ.lib", fast = "build/tx_model/views/tx_model_fast.lib" }
+# The partition's 85 MHz run, named here since both grades' runs of the
+# partition stand under the build folder: left unnamed, a run that starts
+# after tx_model_100's counted the partition at its 100 MHz power.
+report = "build/signoff/tx_model/report.json"
 
 # Output pads
 # The output pads drive the specification's 10 pF board load. Their Liberty
