@@ -194,8 +194,9 @@ SIGNOFF_RECORD ?= --record
 # power and drop checks is held in a variable.
 SIGNOFF_POWER_CHECKS := power,ir
 
-# Each chip configuration reads its partition's run of the same grade, so
-# the partition comes first within a grade.
+# Each chip configuration names its partition's run of the same grade as
+# the macro's report (make check-grades holds them to it), so the partition
+# comes first within a grade.
 SIGNOFF_CONFIGS    = tx_model herschelite tx_model_100 herschelite_100
 SIGNOFF_STEPS      = build-tx_model build-herschelite \
                      $(addprefix signoff-,$(SIGNOFF_CONFIGS)) \

@@ -121,10 +121,10 @@ expect = status=$$?; \
 .PHONY: checks checks-bad check-cases \
         check-reset check-reset-bad check-clock check-clock-bad check-parasitics check-parasitics-bad \
         check-flat check-flat-100 check-flat-bad check-current check-current-100 check-current-bist \
-        check-current-bad
+        check-current-bad check-grades check-grades-bad
 
-checks: check-reset check-clock check-flat check-flat-100 check-current check-current-100 check-current-bist
-checks-bad: check-reset-bad check-clock-bad check-parasitics-bad check-flat-bad check-current-bad
+checks: check-grades check-reset check-clock check-flat check-flat-100 check-current check-current-100 check-current-bist
+checks-bad: check-grades-bad check-reset-bad check-clock-bad check-parasitics-bad check-flat-bad check-current-bad
 
 check-cases:
 	$(PYTHON) $(CHECKS_ROOT)/tests/checks_bad/make_cases.py $(BAD)
@@ -224,3 +224,26 @@ check-current-bad: check-cases
 	@$(PYTHON) $(CHECKS_ROOT)/scripts/current_density.py --def $(BAD)/current/rail.def \
 	  --lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(BAD)/current/unreadable; \
 	  $(call expect,2,a current that cannot be read)
+
+# ----------------------------------------------------------------------------
+# Speed grades: each chip configuration reads its partition's run of the
+# same grade
+# ----------------------------------------------------------------------------
+GRADES_BAD = $(CHECKS_BUILD)/grades_bad
+
+check-grades:
+	@cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_grades.py
+
+# Bad inputs: the 85 MHz chip configuration without its report line, and
+# with the 100 MHz run named in its place
+check-grades-bad:
+	@rm -rf $(GRADES_BAD) && mkdir -p $(GRADES_BAD)/unnamed $(GRADES_BAD)/other
+	@cp $(CHECKS_ROOT)/signoff/*.toml $(GRADES_BAD)/unnamed/
+	@cp $(CHECKS_ROOT)/signoff/*.toml $(GRADES_BAD)/other/
+	@sed -i '\|^report = "build/signoff/tx_model/report.json"|d' $(GRADES_BAD)/unnamed/herschelite.toml
+	@sed -i 's|build/signoff/tx_model/report.json|build/signoff/tx_model_100/report.json|' \
+	  $(GRADES_BAD)/other/herschelite.toml
+	@cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_grades.py --folder $(GRADES_BAD)/unnamed; \
+	  $(call expect,1,the partition's run left unnamed)
+	@cd $(CHECKS_ROOT) && $(PYTHON) scripts/check_grades.py --folder $(GRADES_BAD)/other; \
+	  $(call expect,1,the other grade's run named)

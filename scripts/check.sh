@@ -45,6 +45,10 @@ signoff_step() {
 # Reference model and committed cases
 step model python3 -m pytest model -q -p no:cacheprovider
 
+# Each chip configuration names its partition's run of the same speed grade,
+# and bad inputs
+step grades make check-grades check-grades-bad
+
 # Function: lock, design.json and the bench on the RTL, mutants and coverage on each level
 step signoff-herschelite signoff_step signoff/herschelite.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-herschelite
 step signoff-tx_model signoff_step signoff/tx_model.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-tx_model

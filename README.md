@@ -369,7 +369,9 @@ The test command, which CI runs, is:
 make check
 ```
 
-It runs the model's self-checks, the sign-off command's lock, design,
+It runs the model's self-checks, the check that each chip configuration
+names its partition's sign-off run of the same grade, the sign-off
+command's lock, design,
 bench, mutant and coverage checks on both levels and its lock, design and
 bench checks on the 100 MHz levels, the four-state reset simulation, both
 levels through placement with the placement checks, the floorplan and scan
