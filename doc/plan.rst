@@ -1741,7 +1741,7 @@ measured on the release layout.
      - Static drop and current density on the bench's BIST run at both
        grades
      - about 2.2% on VSS against the 2.0% share, an estimate
-     - 1.35% on VDD and 1.47% on VSS at 85 MHz, 1.51% on VDD and 1.65% on VSS at 100 MHz (run 45)
+     - 1.34% on VDD and 1.46% on VSS at 85 MHz (run 46), 1.51% on VDD and 1.65% on VSS at 100 MHz (run 45)
    * - T7
      - ``irq`` and ``status`` output registers clocked 0.10 to 0.25 ns
        ahead of the top's mean

@@ -128,18 +128,23 @@ the grade, and the typical figures count the partition at its slow figure.
      - 0.33%, 0.36%
    * - Static drop, March passes of the bist run, VDD and VSS
      - not run
-     - 1.35%, 1.47% (53.3 mW)
+     - 1.35%, 1.47% (53.3 mW), with the partition at its 100 MHz run;
+       1.34%, 1.46% (52.6 mW) in run 46
      - 1.51%, 1.65% (59.6 mW)
    * - Current density, worst share, workload and BIST
      - 0.080
-     - 0.106, 0.427
+     - 0.106, 0.427 (0.421 in run 46)
      - 0.124, 0.476
    * - ``irq`` and ``status`` setup margin at the pin, slow (ns)
      - 2.33
      - 2.78
      - 1.02
 
-The chip's BIST drop counts the partition at its workload run. The
+The chip's BIST drop counts the partition at its workload run. At 85 MHz
+that was the partition's 100 MHz run, 4.304 mW in place of 3.662 mW,
+since the chip configuration named no run for its partition and the BIST
+run started after ``tx_model_100``'s whole run had ended; run 46 names
+the run and measures the 85 MHz BIST figures again. The
 partition's own March passes draw 10.9 and 12.8 mW with 0.041% and 0.048%
 of drop. The clock report gives each macro's advance. The frame-store
 leads over their earliest capture registers are 0.403 to 0.558 ns, and the
@@ -271,6 +276,9 @@ check, because it was started in another checkout whose
 ``runs/signoff.csv`` had no row for the level; it passed when run again in
 the release checkout, whose rows for ``tx_model_100`` were rewritten with
 the values of the level's own report.
+
+Run 46 ran the chip's release bars at both grades on this run's build,
+one at a time, and both passed.
 
 6. The pending row ``fill_parasitics``
 ======================================

@@ -326,3 +326,13 @@ decided something.
      - 0
      - 0.615 chip, 0.140 ``tx_model``
      - ``45_release_1_3.rst``
+   * - 46
+     - herschelite
+     - release 1.3: the chip's release bars at both grades, the 85 MHz power runs with the partition's run named, the kit's extra DRC rules, the fill trial at the chip
+     - +1.855 at 85 MHz, +0.095 at 100 MHz (sign-off, release runs)
+     - 0
+     - +0.051 (fast, sign-off)
+     - not reported
+     - 0
+     - 0.615
+     - ``46_chip_release_bars.rst``

@@ -24,35 +24,44 @@ Four releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
-| 1.3 | 0x11 | 70a6d6d | 45 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at `tx_model` and `tx_model_100`; the chip levels' release bars did not finish | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
+| 1.3 | 0x11 | 9fa4a9a | 45, 46 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
 | 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
 | 1.0 | 0x10 | 3d5a004 | 32 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | the first release |
 
 ### Release 1.3
 
-Release 1.3 is commit 70a6d6d, signed off by run 45. One layout is signed
-off at two speed grades, each a level of its own on the same netlists,
-DEFs and GDS: `tx_model` and `herschelite` with `clk` at 11.76 ns, and
-`tx_model_100` and `herschelite_100` with `clk` at 10.0 ns and `ts_out_clk`
-at 40 ns. Function, registers, bench and VERSION (0x11) are release 1.2's.
+Release 1.3 is commit 9fa4a9a, signed off by runs 45 and 46. Its layout
+sources are those of commit 70a6d6d. The commits after it change
+documents and run records, name the partition's 85 MHz run in the 85 MHz
+chip configuration (acded35) and add the check of that, `make
+check-grades` (9fa4a9a). One layout is signed off at two speed
+grades, each a level of its own on the same netlists, DEFs and GDS:
+`tx_model` and `herschelite` with `clk` at 11.76 ns, and `tx_model_100`
+and `herschelite_100` with `clk` at 10.0 ns and `ts_out_clk` at 40 ns.
+Function, registers, bench and VERSION (0x11) are release 1.2's.
+
 The steps of `make signoff` ran from a clean checkout of 70a6d6d with an
-empty build folder. Both levels were built to GDS, and the sign-off command
-gave SIGNOFF PASS at `tx_model` (29 checks), `herschelite` (30),
-`tx_model_100` (29) and `herschelite_100` (30), each at every mode
-and corner, with the power goal of at most 17.9 mW met at both grades.
-The typical-corner and at-speed BIST power and drop of every level, the
-project's own checks at both grades, the pad list, both board-timing
-sheets, the clock report and the hand-off passed. `make signoff` ran
-through the 85 MHz chip, and the remaining steps then ran as the same make
-targets side by side, to finish within the working day (run 45). The
-release bars passed at `tx_model` (30 checks) and `tx_model_100` (30). At
-the chip they did not finish: the 85 MHz run was stopped by the machine
-running out of memory with three chip runs at once, and the 100 MHz run
-had passed 27 of its checks, DRC and LVS among them, with mutants, levels,
-goals and record still to run, when the session's working time ended. The
-chip's whole sign-off runs, which passed at both grades, hold the same
-mutant and coverage figures (29 of 30 and 16 of 20, 99.2% of lines). The commits after 70a6d6d change only documents and run records.
+empty build folder (run 45). Both levels were built to GDS, and the
+sign-off command gave SIGNOFF PASS at `tx_model` (29 checks),
+`herschelite` (30), `tx_model_100` (29) and `herschelite_100` (30), each
+at every mode and corner, with the power goal of at most 17.9 mW met at
+both grades. The typical-corner and at-speed BIST power and drop of every
+level, the project's own checks at both grades, the pad list, both
+board-timing sheets, the clock report and the hand-off passed. `make
+signoff` ran through the 85 MHz chip, and the remaining steps then ran as
+the same make targets side by side (run 45). The release bars passed at
+`tx_model` (30 checks) and `tx_model_100` (30) in run 45, and at
+`herschelite` (31) and `herschelite_100` (31) in run 46, on run 45's
+build, one run at a time: 29 of 30 and 16 of 20 mutants caught, 99.2% of
+lines and 98.2% of branches covered, and the goals met. The first release
+run of the 85 MHz chip failed its record check (13.97 mW against the
+recorded 13.33 mW), because its configuration named no run for the
+partition and the sign-off command counted the 100 MHz run's 4.30 mW in
+place of 3.66 mW. Run 45's 85 MHz BIST power had the same fault. Commit
+acded35 names the run, and run 46 measured the 85 MHz BIST figures again
+(52.6 mW, 1.34% and 1.46% of drop). The kit's extra DRC rules passed on
+release 1.3's chip GDS (run 46).
 
 The plan's section 15 gives the timing of the 100 MHz grade: the paths of
 release 1.2's layout over 10 ns, the frame-store read budget, the skew
@@ -69,7 +78,8 @@ the receiver needs only the data window at the pins that the port budgets
 check.
 
 The table below gives the targets against release 1.2 and both grades of
-release 1.3. Release 1.3's figures come from run 45, release 1.2's from
+release 1.3. Release 1.3's figures come from run 45, with the 85 MHz BIST drop and
+current density from run 46, release 1.2's from
 run 40, and releases 1.0 and 1.1 are in runs 32 and 36.
 
 | Target | Limit | Release 1.2 (85 MHz) | Release 1.3, 85 MHz | Release 1.3, 100 MHz | Source |
@@ -84,14 +94,14 @@ run 40, and releases 1.0 and 1.1 are in runs 32 and 36.
 | Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.423 ns | 0.694 ns slow, 0.327 ns fast | the same layout | own clock report |
 | Hold buffers | < 10% of cell area | 2.48% | 2.22% | the same layout | own clock report |
 | Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.28%, 0.31% | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | sign-off ir |
-| Static IR drop, at-speed BIST over the March | the same | not run | 1.35%, 1.47%; `tx_model` 0.041%, 0.035% | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
-| Current density, worst share of the limit | within the technology LEF | 0.080 | 0.106 chip (VDD, Metal1), 0.049 `tx_model`; BIST 0.427 chip (VSS, TopMetal1) | 0.124 chip (VDD, Metal1), 0.057 `tx_model`; BIST 0.476 chip (VSS, TopMetal1) | own current-density check |
+| Static IR drop, at-speed BIST over the March | the same | not run | 1.34%, 1.46%; `tx_model` 0.041%, 0.035% (run 46) | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
+| Current density, worst share of the limit | within the technology LEF | 0.080 | 0.106 chip (VDD, Metal1), 0.049 `tx_model`; BIST 0.421 chip (VSS, TopMetal1, run 46) | 0.124 chip (VDD, Metal1), 0.057 `tx_model`; BIST 0.476 chip (VSS, TopMetal1) | own current-density check |
 | Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,739 cycles | 11,743 cycles | bench run `workload` |
 | Mutants at a release, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
 | Mutants at a release, `tx_model` | the same | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
 | Full scan | every flip-flop on a chain | 5,593 and 1,355 | 5,593 and 1,355 on eight chains, none off | the same layout | own scan shift check |
 | DRC, LVS | clean, no waiver | clean | clean at both levels, with the fill | the same GDS | sign-off drc and lvs |
-| Sign-off | SIGNOFF PASS at every level | run 40 | SIGNOFF PASS | SIGNOFF PASS | run 45 |
+| Sign-off | SIGNOFF PASS at every level | run 40 | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | runs 45 and 46 |
 
 The workload power splits as below at the slow corner, in mW, with the
 partition counted at its own run of the same grade.
@@ -108,16 +118,17 @@ partition counted at its own run of the same grade.
 At the typical corner the chip takes 15.39 mW at 85 MHz and 17.79 mW at
 100 MHz with the partition at its slow figure, or about 16.23 and
 18.78 mW with the partition's typical 4.50 and 5.30 mW (estimates).
-Over the March passes of the bench's bist run the chip draws 53.3 mW at
-85 MHz and 59.6 mW at 100 MHz, and the partition's own BIST 10.9 and
+Over the March passes of the bench's bist run the chip draws 52.6 mW at
+85 MHz (run 46) and 59.6 mW at 100 MHz, and the partition's own BIST 10.9 and
 12.8 mW.
 
 `signoff/pending` holds one row of the project's own, `fill_parasitics`,
 whose reason starts with `tool:`. The sign-off command's extraction reads
 the fill shapes of the DEFs and leaves them out, so its timing at both
 grades is without the fill's coupling. Version 1.6d still does so: on
-release 1.3's partition it gave the same parasitics with and without the
-fill, every line after the header alike (run 45). The project's flat
+release 1.3's partition (run 45) and chip (run 46) it gave the same
+parasitics with and without the fill, every line after the header alike.
+The project's flat
 timing of both levels on the router's extraction of the filled DEFs, at
 both periods, stands in, and passes.
 
@@ -274,12 +285,6 @@ reserve and the metal-only procedure of the plan's section 12.
 
 ### Open
 
-- The release bars of the chip levels did not finish in run 45: the
-  85 MHz run was stopped by the machine running out of memory with three
-  chip runs side by side, and the 100 MHz run had passed 27 checks, DRC and
-  LVS among them, when the working time ended. `make release` (one run at
-  a time) is the next step for both. The partitions' release bars passed
-  at both grades.
 - The make signoff of run 45 was not one invocation from start to end:
   after the 85 MHz chip its remaining steps ran as the same make targets
   side by side, with lock files of their own.
@@ -288,6 +293,8 @@ reserve and the metal-only procedure of the plan's section 12.
   the partition's timing views, the board-timing sheet and the clock
   report (`signoff/pending`, `fill_parasitics`). The project's flat timing
   runs on the router's extraction of the filled DEFs instead (run 31).
+  Version 1.6d gave the same parasitics with and without the fill at the
+  partition (run 45) and at the chip (run 46).
 - Six of the partition's mutants survive both benches, because no input
   that the interface allows shows them at a port (run 28). Mutant 2
   exchanges the lanes of an interleaver read and of its write alike, and
@@ -330,10 +337,10 @@ reserve and the metal-only procedure of the plan's section 12.
   flow's bond pad. The kit's own bond pad cell trips it against the same
   I/O cells, so the bond pads stay as placed (run 29).
 - The chip configurations leave the kit's extra DRC rules out, as a
-  release of over 10,000 cells does. They were run once by the sign-off
-  command on release 1.2's chip, from a scratch configuration that differs
-  only in that setting, and passed (run 40). The partition's own sign-off
-  runs them on every run.
+  release of over 10,000 cells does. They were run by the sign-off
+  command on the chips of release 1.2 (run 40) and release 1.3 (run 46),
+  from a scratch configuration that differs only in that setting, and
+  passed. The partition's own sign-off runs them on every run.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
