@@ -336,3 +336,13 @@ decided something.
      - 0
      - 0.615
      - ``46_chip_release_bars.rst``
+   * - 47
+     - both
+     - release 1.3: make signoff in one invocation from an empty build folder at commit 9fa4a9a
+     - +0.095 chip at 100 MHz, +1.855 at 85 MHz, +1.590 and +3.350 ``tx_model`` (sign-off)
+     - 0
+     - +0.051 chip, +0.019 ``tx_model`` (fast, sign-off)
+     - not reported
+     - 0
+     - 0.615 chip, 0.140 ``tx_model``
+     - ``47_make_signoff_1_3.rst``

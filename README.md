@@ -24,14 +24,14 @@ Four releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
-| 1.3 | 0x11 | 9fa4a9a | 45, 46 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
+| 1.3 | 0x11 | 9fa4a9a | 45 to 47 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
 | 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
 | 1.0 | 0x10 | 3d5a004 | 32 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | the first release |
 
 ### Release 1.3
 
-Release 1.3 is commit 9fa4a9a, signed off by runs 45 and 46. Its layout
+Release 1.3 is commit 9fa4a9a, signed off by runs 45 to 47. Its layout
 sources are those of commit 70a6d6d. The commits after it change
 documents and run records, name the partition's 85 MHz run in the 85 MHz
 chip configuration (acded35) and add the check of that, `make
@@ -61,7 +61,12 @@ partition and the sign-off command counted the 100 MHz run's 4.30 mW in
 place of 3.66 mW. Run 45's 85 MHz BIST power had the same fault. Commit
 acded35 names the run, and run 46 measured the 85 MHz BIST figures again
 (52.6 mW, 1.34% and 1.46% of drop). The kit's extra DRC rules passed on
-release 1.3's chip GDS (run 46).
+release 1.3's chip GDS (run 46). Finally `make signoff` ran once, from
+start to end, on a clean checkout of 9fa4a9a with an empty build folder:
+all 30 steps passed, SIGNOFF PASS at the four levels, the same layout
+byte for byte and the same figures, and every regenerated document
+equal to the committed one (run 47). The commits after 9fa4a9a change
+only documents and run records.
 
 The plan's section 15 gives the timing of the 100 MHz grade: the paths of
 release 1.2's layout over 10 ns, the frame-store read budget, the skew
@@ -101,7 +106,7 @@ run 40, and releases 1.0 and 1.1 are in runs 32 and 36.
 | Mutants at a release, `tx_model` | the same | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
 | Full scan | every flip-flop on a chain | 5,593 and 1,355 | 5,593 and 1,355 on eight chains, none off | the same layout | own scan shift check |
 | DRC, LVS | clean, no waiver | clean | clean at both levels, with the fill | the same GDS | sign-off drc and lvs |
-| Sign-off | SIGNOFF PASS at every level | run 40 | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | runs 45 and 46 |
+| Sign-off | SIGNOFF PASS at every level | run 40 | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | runs 45 to 47 |
 
 The workload power splits as below at the slow corner, in mW, with the
 partition counted at its own run of the same grade.
@@ -285,9 +290,6 @@ reserve and the metal-only procedure of the plan's section 12.
 
 ### Open
 
-- The make signoff of run 45 was not one invocation from start to end:
-  after the 85 MHz chip its remaining steps ran as the same make targets
-  side by side, with lock files of their own.
 - The sign-off command's extraction leaves out the fill that each level's
   DEF holds, so its timing of both levels is without the fill, and so are
   the partition's timing views, the board-timing sheet and the clock
