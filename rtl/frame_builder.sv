@@ -12,6 +12,7 @@ module frame_builder #(
   input  logic         rx_valid,
   input  logic         rx_sop,
   input  logic         rx_abort,
+  input  logic         rx_fault,
   input  logic [6:0]   cfg_columns,
   input  logic [1:0]   cfg_parity,
   input  logic [1:0]   cfg_rates,
@@ -90,7 +91,9 @@ module frame_builder #(
   // Only whole packets may reach the frame, so the fill position is saved at
   // each packet start and restored when the receiver aborts the packet. A
   // PUSI packet fills its new buffer tentatively and the frame change takes
-  // effect when its last byte arrives.
+  // effect when its last byte arrives. Any receiver fault while a frame fills
+  // abandons that frame, because its rows would otherwise join bytes from
+  // either side of a gap in the stream.
   logic          packet_open;
   logic [7:0]    packet_offset;
   packet_kind_t  packet_kind;
@@ -126,6 +129,7 @@ module frame_builder #(
   logic          packet_start;
   logic          restore;
   logic          fill_lost;
+  logic          frame_abort;
   logic          base_open;
   logic          base_buffer;
   logic [7:0]    base_row;
@@ -163,6 +167,7 @@ module frame_builder #(
 
   assign base_open   = restore ? (saved_open & ~fill_lost) : fill_open;
   assign base_buffer = restore ? saved_buffer : fill_buffer;
+  assign frame_abort = rx_fault & base_open;
   assign base_row    = restore ? saved_row : fill_row;
   assign base_column = restore ? saved_column : fill_column;
   assign base_word   = restore ? saved_word : fill_word;
@@ -219,6 +224,11 @@ module frame_builder #(
       fill_row_next    = base_row;
       fill_column_next = base_column;
       fill_word_next   = base_word;
+    end
+
+    if (frame_abort) begin
+      fill_open_next     = 1'b0;
+      fill_complete_next = 1'b0;
     end
 
     if (packet_start) begin
@@ -283,7 +293,7 @@ module frame_builder #(
   logic [66:0] write_state;
   logic [66:0] write_next;
 
-  assign write_enable = packet_start | (packet_open & (rx_valid | rx_abort)) | ~rst_n;
+  assign write_enable = packet_start | (packet_open & (rx_valid | rx_abort)) | frame_abort | ~rst_n;
 
   clock_gate u_write_gate (
     .clk         (clk),
@@ -1088,6 +1098,8 @@ module frame_builder #(
         buffer_state_next[f] = BUFFER_FREE;
       end else if (fill_lost && saved_buffer == f[0]) begin
         buffer_state_next[f] = BUFFER_FREE;
+      end else if (frame_abort && base_buffer == f[0]) begin
+        buffer_state_next[f] = BUFFER_FREE;
       end else if (commit_complete && fill_buffer == f[0]) begin
         buffer_state_next[f] = BUFFER_ENCODE;
       end else if (encode_finish && encode_buffer == f[0]) begin
@@ -1105,8 +1117,8 @@ module frame_builder #(
   logic [41:0] record_state;
   logic [41:0] record_next;
 
-  assign record_enable = (kind_byte & pusi & new_found) | commit_new | fill_lost | commit_complete
-                         | encode_finish | drain_finish | ~rst_n;
+  assign record_enable = (kind_byte & pusi & new_found) | commit_new | fill_lost | frame_abort
+                         | commit_complete | encode_finish | drain_finish | ~rst_n;
 
   clock_gate u_record_gate (
     .clk         (clk),
@@ -1211,7 +1223,7 @@ module frame_builder #(
       ev_aborted <= 1'b0;
     end else begin
       ev_dropped <= commit_drop;
-      ev_aborted <= (commit_new && saved_open) || fill_lost;
+      ev_aborted <= (commit_new && saved_open) || fill_lost || frame_abort;
     end
   end
 

@@ -110,6 +110,7 @@ module mhpp_core (
   logic       ens_rx_valid;
   logic       ens_rx_sop;
   logic       ens_rx_abort;
+  logic       ens_rx_fault;
   logic       ens_rx_in_sync;
   logic       ens_rx_sync_lost;
   logic       ens_rx_overflow;
@@ -128,6 +129,7 @@ module mhpp_core (
     .rx_valid     (main_rx_valid),
     .rx_sop       (main_rx_sop),
     .rx_abort     (main_rx_abort),
+    .rx_fault     (),
     .rx_in_sync   (main_rx_in_sync),
     .rx_sync_lost (main_rx_sync_lost),
     .rx_overflow  (main_rx_overflow)
@@ -147,6 +149,7 @@ module mhpp_core (
     .rx_valid     (ens_rx_valid),
     .rx_sop       (ens_rx_sop),
     .rx_abort     (ens_rx_abort),
+    .rx_fault     (ens_rx_fault),
     .rx_in_sync   (ens_rx_in_sync),
     .rx_sync_lost (ens_rx_sync_lost),
     .rx_overflow  (ens_rx_overflow)
@@ -226,6 +229,7 @@ module mhpp_core (
     .rx_valid    (ens_rx_valid),
     .rx_sop      (ens_rx_sop),
     .rx_abort    (ens_rx_abort),
+    .rx_fault    (ens_rx_fault),
     .cfg_columns (cfg_columns),
     .cfg_parity  (cfg_parity),
     .cfg_rates   (cfg_rates),
@@ -480,6 +484,7 @@ module mhpp_core (
   output_formatter u_output_formatter (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .pins_rst_n         (control_rst_n),
     .scan_en            (scan_en),
     .out_phase          (out_phase),
     .dec_valid          (dec_valid),

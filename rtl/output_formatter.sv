@@ -5,6 +5,7 @@
 module output_formatter (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       pins_rst_n,
   input  logic       scan_en,
 
   input  logic       out_phase,
@@ -276,7 +277,9 @@ module output_formatter (
   // These load only in the cycle after ts_out_clk rises, so the pins change
   // one core cycle after the forwarded clock edge. While nothing is staged
   // and the pins are idle, a load would write the idle values again, so the
-  // gate stays closed.
+  // gate stays closed. Only the chip reset clears them. A datapath reset
+  // empties the stage, and the pins then go idle in the next such cycle,
+  // keeping their phase.
   logic [7:0] ts_out_data_next;
   logic       ts_out_valid_next;
   logic       ts_out_sync_next;
@@ -304,13 +307,13 @@ module output_formatter (
 
   clock_gate u_pins_gate (
     .clk         (clk),
-    .enable      (pins_enable | ~rst_n),
+    .enable      (pins_enable | ~pins_rst_n),
     .test_enable (scan_en),
     .gclk        (pins_clk)
   );
 
-  always_ff @(posedge pins_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pins_clk or negedge pins_rst_n) begin
+    if (!pins_rst_n) begin
       ts_out_data  <= 8'd0;
       ts_out_valid <= 1'b0;
       ts_out_sync  <= 1'b0;
@@ -327,10 +330,10 @@ module output_formatter (
                     != {ts_out_data, ts_out_valid, ts_out_sync, frame_pulse};
 
   // Two equal bytes in a row leave the pins as they are.
-  pins_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
+  pins_gate_necessary : assert property (@(posedge clk) disable iff (!pins_rst_n)
     pins_change |-> pins_enable);
-  pins_gate_sufficient : assert property (@(posedge pins_clk) disable iff (!rst_n)
-    scan_en || !rst_n || pins_change || (stage_full && ts_out_valid));
+  pins_gate_sufficient : assert property (@(posedge pins_clk) disable iff (!pins_rst_n)
+    scan_en || !pins_rst_n || pins_change || (stage_full && ts_out_valid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

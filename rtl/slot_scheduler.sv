@@ -50,9 +50,10 @@ module slot_scheduler (
   // ==========================================================================
   // Main FIFO pointers and packet descriptors
   // ==========================================================================
-  // A descriptor is allocated when byte 4 of a packet is written, so a packet
-  // cut short before its header is complete is removed by moving the write
-  // pointer back to its start. The pointers carry one wrap bit.
+  // A descriptor is allocated when byte 4 of a packet is written. A packet
+  // cut short before that gets its descriptor at the cut, as a packet other
+  // than a placeholder, so that it still gives its one output packet. The
+  // pointers carry one wrap bit.
   logic [6:0] write_pointer;
   logic [6:0] read_pointer;
   logic [6:0] fifo_used;
@@ -96,6 +97,10 @@ module slot_scheduler (
   logic       cut_packet;
   logic       rewind;
   logic       close_cut;
+  logic       early_close;
+  logic       early_alloc;
+  logic       early_drop;
+  logic [7:0] early_length;
   logic       accept_byte;
   logic       lose_byte;
   logic       write_byte;
@@ -108,7 +113,6 @@ module slot_scheduler (
 
   // A new sync byte ends any packet still open, like an abort.
   assign cut_packet  = receiving & (rx_abort | (rx_valid & rx_sop));
-  assign rewind      = cut_packet & ~have_header;
   assign close_cut   = cut_packet & have_header;
 
   assign accept_byte = rx_valid & (rx_sop | (receiving & ~rx_abort));
@@ -119,6 +123,14 @@ module slot_scheduler (
   assign drop_header = header_byte & desc_full;
   assign write_byte  = accept_byte & ~lose_byte & ~drop_header;
   assign close_full  = write_byte & (write_index == 8'd187);
+
+  // Cut or overflow before the header. Without a free descriptor the packet
+  // is dropped as at a full header.
+  assign early_close  = (cut_packet | lose_byte) & ~have_header;
+  assign early_alloc  = early_close & ~desc_full;
+  assign early_drop   = early_close & desc_full;
+  assign early_length = (lose_byte & rx_sop) ? 8'd0 : byte_count;
+  assign rewind       = cut_packet & ~have_header & desc_full;
 
   assign header_placeholder = ({pid_high, pid_low} == 13'h1FF0);
 
@@ -146,9 +158,7 @@ module slot_scheduler (
     // Write pointer
     if (write_byte) begin
       write_pointer_next = write_base + 7'd1;
-    end else if (lose_byte & ~have_header & ~rx_sop) begin
-      write_pointer_next = packet_base;
-    end else if (drop_header | rewind) begin
+    end else if (drop_header | (early_drop & ~(lose_byte & rx_sop))) begin
       write_pointer_next = packet_base;
     end
 
@@ -177,6 +187,9 @@ module slot_scheduler (
     if (write_byte & (write_index == 8'd4)) begin
       have_header_next   = 1'b1;
       packet_desc_next   = alloc_pointer[1:0];
+      alloc_pointer_next = alloc_pointer + 3'd1;
+    end else if (early_alloc) begin
+      have_header_next   = 1'b0;
       alloc_pointer_next = alloc_pointer + 3'd1;
     end else if ((accept_byte & rx_sop) | lose_byte | close_full | cut_packet) begin
       have_header_next = 1'b0;
@@ -256,6 +269,12 @@ module slot_scheduler (
       desc_mark_next[alloc_pointer[1:0]]        = header_placeholder & (rx_data == 8'h01);
       desc_closed_next[alloc_pointer[1:0]]      = 1'b0;
     end
+    if (early_alloc) begin
+      desc_placeholder_next[alloc_pointer[1:0]] = 1'b0;
+      desc_mark_next[alloc_pointer[1:0]]        = 1'b0;
+      desc_closed_next[alloc_pointer[1:0]]      = 1'b1;
+      desc_length_next[alloc_pointer[1:0]]      = early_length;
+    end
   end
 
   // Descriptor terms of the decision gate
@@ -264,7 +283,7 @@ module slot_scheduler (
   logic descriptor_change;
 
   assign descriptor_enable = close_cut | (lose_byte & have_header) | close_full
-                           | (write_byte & (write_index == 8'd4));
+                           | (write_byte & (write_index == 8'd4)) | early_alloc;
 
   always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -564,11 +583,13 @@ module slot_scheduler (
                             pass_start, pass_field_start};
 
   // A descriptor may be written with the values it holds, but each write
-  // comes with the header flag rising or falling.
+  // comes with the header flag rising or falling, or with an early
+  // allocation, which moves the allocation pointer.
   decision_gate_necessary : assert property (@(posedge clk) disable iff (!rst_n)
     (decision_change || descriptor_change) |-> (decision_enable || descriptor_enable));
   decision_gate_sufficient : assert property (@(posedge decision_clk) disable iff (!rst_n)
-    scan_en || !rst_n || decision_change || descriptor_change || (have_header_next != have_header));
+    scan_en || !rst_n || decision_change || descriptor_change || (have_header_next != have_header)
+    || early_alloc);
 
   assign count_running = running;
 
@@ -595,7 +616,8 @@ module slot_scheduler (
   assign pop_ended   = desc_closed[pop_desc] & (pop_count >= desc_length[pop_desc]);
 
   assign main_avail = pop_started & pop_is_pass & (pop_ended | ~fifo_empty);
-  assign main_data  = pop_ended ? 8'hFF : fifo_data[read_pointer[5:0]];
+  // A packet whose sync byte was lost to a full FIFO holds no byte at all.
+  assign main_data  = pop_ended ? ((pop_count == 8'd0) ? 8'h47 : 8'hFF) : fifo_data[read_pointer[5:0]];
 
   assign pass_step = main_pop & main_avail;
   assign discard   = pop_decided & ~pop_is_pass & ~pop_ended & ~fifo_empty;
@@ -663,7 +685,7 @@ module slot_scheduler (
     if (!rst_n) begin
       ev_overflow <= 1'b0;
     end else begin
-      ev_overflow <= lose_byte | drop_header;
+      ev_overflow <= lose_byte | drop_header | (early_drop & ~lose_byte);
     end
   end
 

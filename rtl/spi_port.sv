@@ -39,10 +39,30 @@ module spi_port (
   // --------------------------------------------------------------------------
   // The select clears the serial side only in functional mode. In test mode
   // the pad reset takes its place, so shifting leaves the chain intact.
+  // After a chip reset the serial side stays clear until the select has been
+  // seen high on clk, so that the rest of a transfer begun during the reset
+  // is not taken as a transfer of its own.
   logic serial_clear_n;
   logic select_clear_n;
+  logic select_high;
+  logic serial_allowed;
 
-  assign select_clear_n = ~spi_cs_n;
+  sync_cell u_select_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (spi_cs_n),
+    .q     (select_high)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serial_allowed <= 1'b0;
+    end else if (select_high) begin
+      serial_allowed <= 1'b1;
+    end
+  end
+
+  assign select_clear_n = ~spi_cs_n & serial_allowed;
 
   reset_mux u_clear_bypass (
     .functional_rst_n (select_clear_n),

@@ -16,6 +16,7 @@ module ts_receiver (
   output logic       rx_valid,
   output logic       rx_sop,
   output logic       rx_abort,
+  output logic       rx_fault,
   output logic       rx_in_sync,
   output logic       rx_sync_lost,
   output logic       rx_overflow
@@ -51,7 +52,9 @@ module ts_receiver (
   // A packet is tracked from its sync byte, and the receiver is declared in
   // sync once that first packet is complete. Any fault drops the partial
   // packet with rx_abort and waits for a later sync byte; the faulty byte
-  // itself is not taken as one.
+  // itself is not taken as one. rx_fault flags every sync loss, overflow and
+  // FIFO reset, also between packets, so that a frame being filled from this
+  // stream can be abandoned.
   logic       byte_lost;
   logic       byte_sync;
   logic [7:0] byte_value;
@@ -73,18 +76,21 @@ module ts_receiver (
       rx_valid     <= 1'b0;
       rx_sop       <= 1'b0;
       rx_abort     <= 1'b0;
+      rx_fault     <= 1'b0;
       rx_sync_lost <= 1'b0;
       rx_overflow  <= 1'b0;
     end else begin
       rx_valid     <= 1'b0;
       rx_sop       <= 1'b0;
       rx_abort     <= 1'b0;
+      rx_fault     <= 1'b0;
       rx_sync_lost <= 1'b0;
       rx_overflow  <= 1'b0;
 
       if (!fifo_live) begin
         // FIFO reset on either side
         rx_abort   <= in_packet;
+        rx_fault   <= 1'b1;
         in_packet  <= 1'b0;
         rx_in_sync <= 1'b0;
       end else if (fifo_valid) begin
@@ -92,6 +98,7 @@ module ts_receiver (
 
         if (byte_lost) begin
           rx_overflow  <= 1'b1;
+          rx_fault     <= 1'b1;
           rx_sync_lost <= rx_in_sync;
           rx_abort     <= in_packet;
           rx_in_sync   <= 1'b0;
@@ -100,6 +107,7 @@ module ts_receiver (
           if (byte_sync) begin
             rx_sync_lost <= rx_in_sync;
             rx_abort     <= 1'b1;
+            rx_fault     <= 1'b1;
             rx_in_sync   <= 1'b0;
             in_packet    <= 1'b0;
           end else begin
@@ -118,6 +126,7 @@ module ts_receiver (
         end else if (rx_in_sync) begin
           // byte 0 without sync, or sync on another value
           rx_sync_lost <= 1'b1;
+          rx_fault     <= 1'b1;
           rx_in_sync   <= 1'b0;
         end
       end
