@@ -98,6 +98,7 @@ The supply pads are six ``sg13g2_IOPadVdd``, six ``sg13g2_IOPadVss``, four
 Both TS inputs are sampled on the rising edge of their own clock. A byte is
 taken when ``*_valid`` is high. ``*_sync`` is high with byte 0 of a packet,
 which must be 0x47. Gaps are allowed between bytes and between packets.
+A TS clock may stop between packets.
 Timing at the pins is given in the plan (Herschelite-MHPP M/H preprocessor,
 section 6).
 
@@ -133,13 +134,14 @@ The table below gives what is sent for each.
    * - any
      - packets 0 to 117 of a taken slot
      - group packet of the same number
-   * - placeholder
+   * - placeholder, counting a packet cut short only if its byte 4 had been
+       received
      - elsewhere
      - null packet: 0x47, 0x1F, 0xFF, 0x10, then 184 bytes 0xFF
    * - other
      - elsewhere
      - the input packet unchanged
-   * - cut short by a sync loss or a receiver reset
+   * - cut short by a sync loss or a receiver reset, and not a placeholder
      - elsewhere
      - the bytes received, then 0xFF to 188 bytes
 
@@ -160,8 +162,9 @@ at all other times. A write takes effect only after all 24 bits. Raising
 ============
 
 The registers are eight bits wide and are listed below. Unlisted addresses
-read zero and ignore writes. The two revisions of the chip differ only in
-VERSION and CONTROL bit 4 (section 4.1).
+read zero and ignore writes. Bits without a function read 0 and ignore
+writes. The two revisions of the chip differ only in VERSION and CONTROL
+bit 4 (section 4.1).
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +195,8 @@ VERSION and CONTROL bit 4 (section 4.1).
      - COLUMNS
      - RW
      - 120
-     - Columns of the next RS frame. 0 is taken as 1, over 120 as 120
+     - Columns of the next RS frame. 0 is taken as 1, over 120 as 120.
+       COLUMNS reads back the count taken
    * - 0x04
      - PARITY
      - RW
@@ -218,8 +222,11 @@ VERSION and CONTROL bit 4 (section 4.1).
      - RO
      -
      - [0] main receiver in sync, [1] ensemble receiver in sync, [2] frame
-       buffer 0 busy, [3] frame buffer 1 busy, [4] group ready, [5] M/H frame
-       count running, [6] BIST running, [7] last BIST failed
+       buffer 0 busy, [3] frame buffer 1 busy, [4] group ready (a built group
+       waits or is being sent), [5] M/H frame count running, [6] BIST running,
+       [7] last BIST failed. A frame buffer is busy from the end of the
+       frame's PUSI packet until its last row has been read out to the SCCC
+       encoder, or until the frame is aborted
    * - 0x09
      - EVENTS
      - W1C
@@ -237,7 +244,7 @@ VERSION and CONTROL bit 4 (section 4.1).
      - RO
      - 0
      - Cycles from the last payload byte of the last frame to its last parity
-       write, saturating at 0xFFFF
+       write, saturating at 0xFFFF. The lowest address holds bits 7:0
    * - 0x0D
      - FRAMES_DONE
      - RO
@@ -252,7 +259,8 @@ VERSION and CONTROL bit 4 (section 4.1).
      - BUILD_CYCLES
      - RO
      - 0
-     - Cycles the last group took from build start to ready, 24 bits
+     - Cycles the last group took from build start to ready, 24 bits. The
+       lowest address holds bits 7:0
    * - 0x12
      - TX_FIXES
      - RO
@@ -343,7 +351,10 @@ is fixed as the table below gives.
    * - A read of ENC_CYCLES or BUILD_CYCLES while the counted work runs
      - The old value. Both registers change only when the work completes
    * - A write of COLUMNS, PARITY or RATES while a frame fills
-     - The frame keeps its values. The new ones apply from the next PUSI packet
+     - The frame keeps its values. The new ones apply from the next PUSI
+       packet, sampled as its sync byte is taken. A write whose 24th rising
+       ``spi_sclk`` edge comes at least three ``clk`` periods before the
+       ``ts_ens_clk`` edge that takes that byte is sure to apply
    * - A write of SLOT_MAP during a slot
      - Applies from the next slot's packet 0
    * - BIST start while BIST runs
@@ -364,6 +375,7 @@ is fixed as the table below gives.
        so that fields and the exciters' interleaver stay aligned. A mark at
        any other spacing is outside this specification
    * - A main-service packet that is not a placeholder at a group position
+       (packets 0 to 117 of a taken slot)
      - Replaced by the group packet (EVENTS[7])
    * - A mapped slot whose group is not ready at its packet 0
      - The slot is not taken (EVENTS[6])
@@ -381,6 +393,13 @@ is fixed as the table below gives.
 
 Each reset below acts alone. While a part of the chip is in reset, its ports
 accept nothing: TS bytes and SPI transfers during the reset are ignored.
+A reset or BIST sets no sync-loss event (EVENTS[2], EVENTS[3]).
+
+A soft reset ends at the fifth or sixth rising edge of ``clk`` after the 24th
+rising ``spi_sclk`` edge of the write that clears its bit, and BIST ends at
+the ``clk`` edge that sets EVENTS[5]. The table gives the rising edge of each
+receiver's own clock, counted from that end, from which the receiver takes
+bytes.
 
 .. list-table::
    :header-rows: 1
@@ -392,20 +411,30 @@ accept nothing: TS bytes and SPI transfers during the reset are ignored.
    * - CONTROL[1], main receiver
      - Both sides of the main receiver FIFO are cleared and the partial packet
        is dropped. A packet already being sent is completed with 0xFF.
-       STATUS[0] is low until the next sync byte
+       STATUS[0] is low until the next whole packet. Bytes are taken from
+       the fifth rising edge of ``ts_main_clk``
    * - CONTROL[2], ensemble receiver
      - Both sides of the ensemble FIFO are cleared. A frame being filled is
-       aborted (EVENTS[1]). STATUS[1] is low until the next sync byte
+       aborted (EVENTS[1]). STATUS[1] is low until the next whole packet.
+       Bytes are taken from the fifth rising edge of ``ts_ens_clk``
    * - CONTROL[0], core datapath
      - The receivers' read sides, frame builder, SCCC encoder, group formatter,
        scheduler, formatters and transmitter model. Frames and the group are
        lost, ``ts_out_valid`` is low, and the M/H frame count waits for the
-       next mark. Registers keep their values
+       next mark. ENC_CYCLES, FRAMES_DONE, GROUPS_SENT, BUILD_CYCLES and
+       TX_FIXES are cleared, and the read-write registers and EVENTS keep
+       their values. STATUS[0] and STATUS[1] are low until each receiver's
+       next whole packet. The core leaves reset two ``clk`` cycles after the
+       end, and each receiver takes bytes from the third rising edge of its
+       own clock after that
    * - ``spi_cs_n`` high
      - The SPI shift register and bit counter only
    * - BIST
      - As CONTROL[0] and both receiver resets, for the duration of the test.
-       Every memory holds zero afterwards
+       Every memory holds zero afterwards. Bytes are taken from the fifth
+       rising edge of each receiver's clock. BIST runs to its end regardless
+       of a CONTROL write, and a soft-reset bit still set then holds its unit
+       in reset
 
 The transmitter model clears its interleaver memories and trellis state after
 every reset and starts at the next M/H frame. The exciters must clear theirs
