@@ -52,8 +52,8 @@ The board brings the part up as follows.
    supplies. No supply sequence of the kit's I/O cells was found or
    simulated.
 2. ``clk`` (85 or 100 MHz), ``ts_main_clk`` and ``ts_ens_clk`` are started before
-   ``rst_n`` rises. Each clock domain leaves reset on the second rising edge
-   of its own clock after ``rst_n`` rises, so a receiver whose clock is
+   ``rst_n`` rises. Each receiver takes bytes from the fifth rising edge of
+   its own clock after ``rst_n`` rises, so a receiver whose clock is
    stopped stays in reset.
 3. ``rst_n`` is released. ``ts_out_clk`` starts with the release, and the
    SPI port takes a transfer that starts with it.
@@ -243,7 +243,9 @@ gates' latches and enables as the netlist gives them.
 
 BIST runs in functional mode and is started by writing 0x08 to CONTROL over
 SPI, or 0x18 where CONTROL bit 4 is in use (section 2.1). STATUS bit 6 reads
-1 from that write on. While the test runs, the receivers, the core datapath
+1 from that write on. The test takes 30,775 or 30,776 ``clk`` cycles (362 us
+at 85 MHz) from the 24th rising ``spi_sclk`` edge of the write to the setting
+of EVENTS bit 5. While the test runs, the receivers, the core datapath
 and ``tx_model`` are held in reset, TS bytes are ignored and
 ``ts_out_valid`` stays low. The registers stay accessible, so STATUS and
 EVENTS can be polled. The transmitter model tests its own two SRAMs in the

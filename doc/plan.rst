@@ -97,8 +97,9 @@ Main-service packets go from their receiver straight to the slot scheduler.
 
 Every stream carries 188-byte packets whose first byte is 0x47. The PID is
 ``{byte1[4:0], byte2}`` and the payload unit start indicator (PUSI) is bit 6 of
-byte 1. A receiver is in sync after one packet whose first byte is 0x47 and is
-marked by its sync pin. It loses sync when the sync pin marks any other byte,
+byte 1. A receiver is in sync once a whole packet has arrived after its sync
+byte (0x47 marked by its sync pin), and a violation inside that first packet
+sets no sync-loss event. It loses sync when the sync pin marks any other byte,
 when the first byte is not 0x47, or when a packet's first byte comes without
 the sync pin. The partial packet is then dropped and the receiver waits for
 the next sync byte.
@@ -146,9 +147,9 @@ order. Before the first mark after a reset, no slot is taken.
 The ensemble stream carries a 4-byte header and 184 payload bytes in each
 packet. A packet with PUSI set starts a frame, and the column count ``N``
 (1 to 120), the parity count ``P`` (24, 36 or 48) and the two region rates are
-sampled at that packet. Payload bytes fill the 187 rows row by row. Byte ``i``
-of the frame's payload goes to row ``i / N`` and column ``i mod N``. The rest
-of the packet that completes the frame is ignored.
+sampled as that packet's sync byte is taken. Payload bytes fill the 187 rows
+row by row. Byte ``i`` of the frame's payload goes to row ``i / N`` and column
+``i mod N``. The rest of the packet that completes the frame is ignored.
 
 Each column is a systematic Reed-Solomon codeword over GF(256) with field
 polynomial x^8 + x^4 + x^3 + x^2 + 1 and generator
@@ -202,7 +203,9 @@ their use in ascending ``q``.
    * - Signaling
      - the first 920 remaining positions
      - eight bytes repeated: 0xA5, group index, frame count, ``N``, parity
-       code, rate code, groups in the frame, 0x5A
+       code (0, 1 or 2, PARITY 3 sent as 2), rate code, groups in the frame,
+       0x5A. The frame count is the number of frames encoded before this one
+       since the last reset (``rst_n``, CONTROL[0] or BIST), modulo 256
    * - Data
      - the next 20,480 positions
      - ten SCCC blocks
