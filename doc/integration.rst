@@ -55,8 +55,10 @@ The board brings the part up as follows.
    ``rst_n`` rises. Each receiver takes bytes from the fifth rising edge of
    its own clock after ``rst_n`` rises, so a receiver whose clock is
    stopped stays in reset.
-3. ``rst_n`` is released. ``ts_out_clk`` starts with the release, and the
-   SPI port takes a transfer that starts with it.
+3. ``rst_n`` is released. ``ts_out_clk`` starts with the release. The SPI
+   port ignores a transfer under way while ``rst_n`` is low, up to the rise
+   of ``spi_cs_n``, and takes a transfer whose ``spi_cs_n`` falls 60 ns or
+   more after ``rst_n`` rises.
 4. COLUMNS, PARITY, RATES, SLOT_MAP_LO, SLOT_MAP_HI and IRQ_MASK are
    written. COLUMNS, PARITY and RATES apply from the next PUSI packet of the
    ensemble stream, and the slot map from the next slot. A board with an
@@ -66,7 +68,8 @@ The board brings the part up as follows.
    section 3 gives.
 
 Setting CONTROL bit 0 holds the core datapath, the transmitter model with
-it, in reset until the bit is cleared, and the registers keep their values.
+it, in reset until the bit is cleared, and the read-write registers and
+EVENTS keep their values.
 Bits 1 and 2 hold one receiver each and leave the model running
 (Herschelite-MHPP interface, section 6).
 

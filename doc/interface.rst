@@ -120,7 +120,10 @@ sync change only in the ``clk`` cycle after ``ts_out_clk`` rises, so they are
 stable for three ``clk`` periods before the next rising edge of
 ``ts_out_clk``, where the receiver samples them. A packet is 188 bytes on
 consecutive ``ts_out_clk`` cycles with ``ts_out_valid`` high. ``ts_out_sync``
-and, for packet 0 of an M/H frame, ``frame_pulse`` are high with byte 0.
+and, for packet 0 of an M/H frame, ``frame_pulse`` are high with byte 0. A
+core datapath reset or BIST start cuts a packet being sent, and
+``ts_out_valid`` falls in the ``clk`` cycle after the next rising edge of
+``ts_out_clk``. Only ``rst_n`` changes the output pins at another time.
 
 Each input main-service packet gives exactly one output packet, in order.
 The table below gives what is sent for each.
@@ -141,7 +144,8 @@ The table below gives what is sent for each.
    * - other
      - elsewhere
      - the input packet unchanged
-   * - cut short by a sync loss or a receiver reset, and not a placeholder
+   * - cut short by a sync loss, an overflow or a receiver reset, and not a
+       placeholder
      - elsewhere
      - the bytes received, then 0xFF to 188 bytes
 
@@ -361,6 +365,10 @@ is fixed as the table below gives.
      - Ignored
    * - A PUSI packet while a frame fills
      - The frame is aborted (EVENTS[1]) and the new packet starts a frame
+   * - An ensemble sync loss, FIFO overflow or receiver reset while a frame
+       fills
+     - The frame is aborted (EVENTS[1]). Packets without PUSI are ignored
+       until the next PUSI packet
    * - A PUSI packet while both frame buffers are busy
      - The frame is dropped (EVENTS[0])
    * - A marked placeholder at packets 1 to 117 of a taken slot
@@ -393,6 +401,9 @@ is fixed as the table below gives.
 
 Each reset below acts alone. While a part of the chip is in reset, its ports
 accept nothing: TS bytes and SPI transfers during the reset are ignored.
+An SPI transfer under way while ``rst_n`` is low is ignored up to the rise
+of ``spi_cs_n``, and the port takes a transfer whose ``spi_cs_n`` falls
+60 ns or more after ``rst_n`` rises.
 A reset or BIST sets no sync-loss event (EVENTS[2], EVENTS[3]).
 
 A soft reset ends at the fifth or sixth rising edge of ``clk`` after the 24th
@@ -409,8 +420,8 @@ bytes.
    * - ``rst_n``
      - Everything, registers included. ``ts_out_clk`` restarts on release
    * - CONTROL[1], main receiver
-     - Both sides of the main receiver FIFO are cleared and the partial packet
-       is dropped. A packet already being sent is completed with 0xFF.
+     - Both sides of the main receiver FIFO are cleared, and a packet cut
+       short is sent as section 2.2 gives.
        STATUS[0] is low until the next whole packet. Bytes are taken from
        the fifth rising edge of ``ts_main_clk``
    * - CONTROL[2], ensemble receiver
@@ -420,8 +431,8 @@ bytes.
    * - CONTROL[0], core datapath
      - The receivers' read sides, frame builder, SCCC encoder, group formatter,
        scheduler, formatters and transmitter model. Frames and the group are
-       lost, ``ts_out_valid`` is low, and the M/H frame count waits for the
-       next mark. ENC_CYCLES, FRAMES_DONE, GROUPS_SENT, BUILD_CYCLES and
+       lost, a packet being sent is cut (section 2.2), and the M/H frame
+       count waits for the next mark. ENC_CYCLES, FRAMES_DONE, GROUPS_SENT, BUILD_CYCLES and
        TX_FIXES are cleared, and the read-write registers and EVENTS keep
        their values. STATUS[0] and STATUS[1] are low until each receiver's
        next whole packet. The core leaves reset two ``clk`` cycles after the

@@ -101,8 +101,10 @@ byte 1. A receiver is in sync once a whole packet has arrived after its sync
 byte (0x47 marked by its sync pin), and a violation inside that first packet
 sets no sync-loss event. It loses sync when the sync pin marks any other byte,
 when the first byte is not 0x47, or when a packet's first byte comes without
-the sync pin. The partial packet is then dropped and the receiver waits for
-the next sync byte.
+the sync pin. The receiver then waits for the next sync byte. A main-service
+packet cut short is still sent, completed with 0xFF (Herschelite-MHPP
+interface, section 2.2). An ensemble packet cut short is dropped, and the
+frame being filled with it is aborted (section 3.3).
 
 The main-service stream is the rate master. It carries a placeholder packet
 (PID 0x1FF0) wherever a group packet is to be sent. A placeholder whose byte 4
@@ -149,7 +151,10 @@ packet. A packet with PUSI set starts a frame, and the column count ``N``
 (1 to 120), the parity count ``P`` (24, 36 or 48) and the two region rates are
 sampled as that packet's sync byte is taken. Payload bytes fill the 187 rows
 row by row. Byte ``i`` of the frame's payload goes to row ``i / N`` and column
-``i mod N``. The rest of the packet that completes the frame is ignored.
+``i mod N``. The rest of the packet that completes the frame is ignored. A
+sync loss, FIFO overflow or reset of the ensemble receiver while a frame
+fills aborts the frame (EVENTS[1]), and packets without PUSI are then
+ignored until the next PUSI packet.
 
 Each column is a systematic Reed-Solomon codeword over GF(256) with field
 polynomial x^8 + x^4 + x^3 + x^2 + 1 and generator

@@ -37,9 +37,9 @@ reason = "a reset on either side of a receiver FIFO clears both pointers, throug
 
 [[crossing]]
 scheme = "other"
-from   = ["u_core.u_clock_reset.u_sync_control.u_sync.stage2"]
+from   = ["u_core.u_clock_reset.u_sync_control.u_sync.stage2", "u_core.u_spi.serial_allowed"]
 to     = ["u_core.u_spi.u_shift.*"]
-reason = "the chip reset, released on clk, clears the SPI hand-off registers, which load only at edges 8 and 24 of a transfer; spi_sclk stays low while the chip is in reset and between transfers"
+reason = "the chip reset, released on clk, clears the SPI hand-off registers, which load only at edges 8 and 24 of a transfer; after the reset the serial side is held clear until spi_cs_n has been seen high on clk, so no transfer that could load them starts before both clears have released"
 
 # ----------------------------------------------------------------------------
 # Receiver FIFOs
@@ -62,6 +62,11 @@ reason = "FIFO entries, read only once the synchronized write pointer has passed
 scheme = "synchroniser"
 from   = ["u_core.u_spi.u_shift.read_toggle", "u_core.u_spi.u_shift.write_toggle"]
 reason = "one toggle per transfer word, each through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+reason = "the select, taken on clk through a two-flop synchronizer only to learn that it has been high since the chip reset"
 
 [[crossing]]
 scheme = "qualified"
