@@ -7,7 +7,8 @@ The ensemble stream is taken whole before the first frame-start mark is
 released, and a group counts as ready at a mapped slot only when a hold point
 (the testbench waits for STATUS group ready) lies between the release of the
 previous group and that slot. Cases that would depend on timing raise
-TimingDependent instead of giving an answer.
+TimingDependent instead of giving an answer. Every input byte is taken, so
+the input FIFOs never overflow, and the receivers are never reset.
 """
 
 import frame
@@ -87,12 +88,18 @@ class Registers:
 # TS receiver
 # ----------------------------------------------------------------------------
 def receive(stream):
-    """Whole packets as (line of byte 0, bytes), and the count of sync losses.
+    """Packets as (line of byte 0, bytes), the lines of the faults, and the count of sync losses.
 
-    Stream values carry the sync input in bit 8. A byte that makes the receiver
-    lose sync is discarded, even a 0x47 with sync high.
+    Stream values carry the sync input in bit 8. The receiver is in sync from
+    the end of a whole packet to the next fault. A fault is a byte with sync
+    high inside a packet, which cuts the packet, or, in sync, a packet start
+    without sync or with a value other than 0x47. Every fault in sync counts
+    as a sync loss. The byte of a fault is discarded, even a 0x47 with sync
+    high, and a cut packet is given with the bytes before it. A packet still
+    open at the end of the stream is left out.
     """
     packets = []
+    faults = []
     losses = 0
     in_sync = False
     current = None
@@ -101,21 +108,29 @@ def receive(stream):
         byte = value & 0xFF
         if current is not None:
             if sync:
-                losses += 1
+                faults.append(line)
+                losses += in_sync
                 in_sync = False
                 current = None
                 continue
             current[1].append(byte)
             if len(current[1]) == PACKET:
-                packets.append(current)
+                in_sync = True
                 current = None
         elif sync and byte == SYNC_BYTE:
-            in_sync = True
             current = (line, [byte])
+            packets.append(current)
         elif in_sync:
+            faults.append(line)
             losses += 1
             in_sync = False
-    return packets, losses
+    if current is not None:
+        packets.pop()
+    return packets, faults, losses
+
+
+def is_whole(packet):
+    return len(packet) == PACKET
 
 
 def packet_id(packet):
@@ -215,12 +230,26 @@ def _busy(frames, drained):
     return busy
 
 
-def build_frames(packets, registers, hold_line):
-    """Completed frames in encode order, and the events of the frame builder."""
+def build_frames(packets, faults, registers, hold_line):
+    """Completed frames in encode order, and the events of the frame builder.
+
+    A frame fills from the end of its PUSI packet to the end of the packet
+    that brings its last payload byte. A fault or a new PUSI packet while it
+    fills aborts it, and the packets without PUSI that follow are ignored. A
+    cut packet starts no frame and brings no payload.
+    """
     frames = []
     events = 0
     filling = None
-    for line, packet in packets:
+    arrivals = sorted(packets + [(line, None) for line in faults], key=lambda arrival: arrival[0])
+    for line, packet in arrivals:
+        if packet is None:
+            if filling is not None:
+                events |= EV_FRAME_ABORTED
+                filling = None
+            continue
+        if not is_whole(packet):
+            continue
         if is_pusi(packet):
             if filling is not None:
                 events |= EV_FRAME_ABORTED
@@ -277,6 +306,11 @@ class Result:
 
 
 def schedule(packets, registers, groups, hold_lines, result):
+    """Output packets, one for every main-service packet, whole or cut.
+
+    A cut packet is filled up with 0xFF, or gives the null packet if it is a
+    placeholder. Only a packet that brought byte 4 can be a placeholder.
+    """
     tx = None
     counting = False
     position = 0
@@ -289,7 +323,8 @@ def schedule(packets, registers, groups, hold_lines, result):
             if current is not None or next_group >= len(groups):
                 raise TimingDependent("hold at main line %d would never end" % line)
             ready = True
-        placeholder = packet_id(packet) == PLACEHOLDER_PID
+        # a packet cut before byte 4 is never a placeholder
+        placeholder = len(packet) > 4 and packet_id(packet) == PLACEHOLDER_PID
         if placeholder and packet[4] == MARK_VALUE:
             if current is not None:
                 raise ValueError("frame-start mark inside a taken slot at main line %d" % line)
@@ -322,7 +357,7 @@ def schedule(packets, registers, groups, hold_lines, result):
                 current = None
                 result.groups_sent += 1
         else:
-            data = NULL_PACKET[1:] if placeholder else packet[1:]
+            data = NULL_PACKET[1:] if placeholder else packet[1:] + [0xFF] * (PACKET - len(packet))
             if tx is not None:
                 result.feed.append(FeedPacket(data, position % FIELD_PACKETS == 0))
                 tx.push_packet(data, position % FIELD_PACKETS == 0)
@@ -359,9 +394,9 @@ def run(writes, ens_stream, main_stream, ens_hold=None, main_holds=()):
         registers.write(address, data)
     result = Result()
 
-    ens_packets, ens_losses = receive(ens_stream)
-    main_packets, main_losses = receive(main_stream)
-    result.ens_packets = len(ens_packets)
+    ens_packets, ens_faults, ens_losses = receive(ens_stream)
+    main_packets, main_faults, main_losses = receive(main_stream)
+    result.ens_packets = sum(is_whole(packet) for line, packet in ens_packets)
     result.main_packets = len(main_packets)
     if ens_losses:
         result.events |= EV_ENS_SYNC_LOST
@@ -369,7 +404,7 @@ def run(writes, ens_stream, main_stream, ens_hold=None, main_holds=()):
         result.events |= EV_MAIN_SYNC_LOST
 
     hold = len(ens_stream) if ens_hold is None else ens_hold
-    result.frames, frame_events = build_frames(ens_packets, registers, hold)
+    result.frames, frame_events = build_frames(ens_packets, ens_faults, registers, hold)
     result.events |= frame_events
 
     schedule(main_packets, registers, group_sequence(result.frames), set(main_holds), result)

@@ -52,10 +52,13 @@ class Case:
         self.ens_counter = (self.ens_counter + 1) % 16
         self.ens += self.lines(header + self.random_bytes(184))
 
+    def ens_packets(self, count):
+        for _ in range(count):
+            self.ens_packet()
+
     def ens_frame(self, packets):
         self.ens_packet(pusi=True)
-        for _ in range(packets - 1):
-            self.ens_packet()
+        self.ens_packets(packets - 1)
 
     def ens_hold_here(self):
         self.ens_hold = len(self.ens)
@@ -72,6 +75,16 @@ class Case:
             body = [0x01 if mark else 0x00] + self.random_bytes(183)
             self.main += self.lines([0x47, 0x1F, 0xF0, 0x10] + body)
             mark = False
+
+    def cut(self, length, placeholder=False, stop=(0x100,)):
+        """A main-service packet cut by the sync-marked bytes of stop after its first length bytes."""
+        start = len(self.main)
+        if placeholder:
+            self.placeholders()
+        else:
+            self.ordinary()
+        del self.main[start + length:]
+        self.main += list(stop)
 
     def mixed(self, count, every=5):
         for i in range(count):
@@ -196,29 +209,52 @@ def case_lost_sync():
     # frame aborted by the next PUSI packet
     case.ens_frame(3)
 
-    # the frame, with a short packet and two bad packet starts
-    case.ens_frame(4)
+    # Each of the next three frames has the nine whole packets that it needs,
+    # so that a fault that failed to abort it would give it a group.
+    # frame aborted by a short packet
+    case.ens_frame(3)
     case.ens += [0x147] + case.random_bytes(99) + [0x100]
-    case.ens_packet()
-    case.ens_packet()
-    case.ens += [0x047] + case.random_bytes(187)
-    case.ens_packet()
-    case.ens += [0x1B8] + case.random_bytes(187)
-    case.ens_packet()
-    case.ens_packet()
+    case.ens_packets(6)
 
-    # main service: stray bytes, bad packet starts, map mismatch at group packet 40
+    # frame aborted by a packet start without sync
+    case.ens_frame(4)
+    case.ens += [0x047] + case.random_bytes(187)
+    case.ens_packets(5)
+
+    # frame aborted by a sync byte other than 0x47
+    case.ens_frame(2)
+    case.ens += [0x1B8] + case.random_bytes(187)
+    case.ens_packets(7)
+
+    # the frame of the group, then a short packet once it is whole
+    case.ens_frame(9)
+    case.ens += [0x147] + case.random_bytes(30) + [0x100]
+
+    # main service: stray bytes, bad packet starts, cut packets
     case.main += case.random_bytes(30)
     case.ordinary()
     case.main += [0x047] + case.random_bytes(187)
     case.ordinary()
     case.main += [0x146] + case.random_bytes(187)
+    case.cut(1)
+    case.cut(3, placeholder=True)
     case.placeholders()
+
+    # map mismatch at group packet 40
     case.mark()
     case.placeholders(39)
     case.ordinary()
     case.placeholders(77)
-    case.ordinary(4)
+
+    # Cut packets after the group, one of them by a 0x47 that is lost too.
+    # Only placeholders are cut after byte 4, because a passed packet is sent
+    # on while it arrives and its fill would depend on when the cut comes.
+    case.ordinary()
+    case.cut(4, placeholder=True)
+    case.cut(2, stop=[0x147] + case.random_bytes(187))
+    case.cut(5, placeholder=True)
+    case.cut(187, placeholder=True)
+    case.ordinary(2)
     return case
 
 

@@ -285,10 +285,19 @@ def test_unfixed_group_leaves_states_nonzero():
 def test_receiver_sync_rules():
     good = [0x147] + [0x00] * 187
     stream = [0x112, 0x047] + good + [0x147] + [0] * 50 + [0x100] + good + [0x047] + [0] * 187 + good
-    packets, losses = chip.receive(stream)
-    assert len(packets) == 3
+    packets, faults, losses = chip.receive(stream)
+    assert [line for line, packet in packets] == [2, 190, 2 + 188 + 52, 2 + 188 + 52 + 188 + 188]
+    assert [len(packet) for line, packet in packets] == [188, 51, 188, 188]
+    assert faults == [190 + 51, 2 + 188 + 52 + 188]
     assert losses == 2
-    assert [line for line, packet in packets] == [2, 2 + 188 + 52, 2 + 188 + 52 + 188 + 188]
+
+
+def test_cut_out_of_sync_is_no_sync_loss():
+    good = [0x147] + [0x00] * 187
+    packets, faults, losses = chip.receive([0x147] + [0] * 10 + [0x100] + good + [0x147, 0x1FF] + good[:100])
+    assert [len(packet) for line, packet in packets] == [11, 188, 1]
+    assert faults == [11, 201]
+    assert losses == 1
 
 
 def test_drop_decision_must_not_depend_on_timing():
@@ -332,7 +341,134 @@ def test_lost_sync_case_events():
     case, result = case_result("lost_sync")
     assert result.events == (chip.EV_FRAME_ABORTED | chip.EV_MAIN_SYNC_LOST |
                              chip.EV_ENS_SYNC_LOST | chip.EV_MAP_MISMATCH)
-    assert result.ens_packets == 12
+    assert result.ens_packets == 39
+    assert len(result.frames) == 1 and result.groups_sent == 1
+
+
+def test_lost_sync_case_keeps_cut_packets():
+    case, result = case_result("lost_sync")
+    assert len(result.output) == result.main_packets == 130
+    assert result.group_starts == [result.mark_packet] == [5]
+    heads = [packet[1:4] for packet in result.output[2:5] + result.output[124:128]]
+    assert heads == [[0xFF, 0xFF, 0xFF], [0x1F, 0xF0, 0xFF], [0x1F, 0xFF, 0x10],
+                     [0x1F, 0xF0, 0x10], [0x01, 0xFF, 0xFF], [0x1F, 0xFF, 0x10], [0x1F, 0xFF, 0x10]]
+    assert result.output[124][4:] == [0xFF] * 184
+
+
+# ----------------------------------------------------------------------------
+# Faults in a filling frame and cut main-service packets
+# ----------------------------------------------------------------------------
+ENSEMBLE_FAULTS = {
+    "short_packet": [0x147] + [0x00] * 99 + [0x100],
+    "short_pusi_packet": [0x147, 0x40, 0x40, 0x10] + [0x00] * 60 + [0x100],
+    "start_without_sync": [0x047] + [0x00] * 187,
+    "start_not_0x47": [0x1B8] + [0x00] * 187,
+}
+
+
+def payload_of(case, line):
+    return case.ens[line + 4:line + 188]
+
+
+@pytest.mark.parametrize("fault", sorted(ENSEMBLE_FAULTS))
+def test_fault_aborts_filling_frame(fault):
+    # the first frame has all nine packets it needs besides the fault
+    case = gen_cases.Case("abort", 1, gen_cases.config(8, 1, 0x2))
+    case.ens_frame(3)
+    case.ens += ENSEMBLE_FAULTS[fault]
+    case.ens_packets(6)
+    second = len(case.ens)
+    case.ens_frame(9)
+    result = chip.run(case.writes, case.ens, [])
+    assert result.events == chip.EV_FRAME_ABORTED | chip.EV_ENS_SYNC_LOST
+    assert len(result.frames) == 1
+    assert result.frames[0].payload[:184] == payload_of(case, second)
+
+
+def test_fault_after_whole_frame_keeps_it():
+    case = gen_cases.Case("whole", 1, gen_cases.config(8, 1, 0x2))
+    case.ens_frame(9)
+    case.ens += ENSEMBLE_FAULTS["short_packet"]
+    case.ens_packets(1)
+    result = chip.run(case.writes, case.ens, [])
+    assert result.events == chip.EV_ENS_SYNC_LOST
+    assert len(result.frames) == 1
+
+
+def test_short_pusi_packet_starts_no_frame():
+    case = gen_cases.Case("pusi", 1, gen_cases.config(8, 1, 0x2))
+    case.ens += ENSEMBLE_FAULTS["short_pusi_packet"]
+    case.ens_packets(9)
+    result = chip.run(case.writes, case.ens, [])
+    assert result.events == 0
+    assert result.frames == []
+
+
+@pytest.mark.parametrize("placeholder", [False, True])
+@pytest.mark.parametrize("length", [1, 2, 3, 4, 5, 100, 187])
+def test_cut_main_packet(length, placeholder):
+    case = gen_cases.Case("cut", 2, gen_cases.config(8, 1, 0x2))
+    case.ordinary()
+    case.cut(length, placeholder)
+    case.ordinary()
+    result = chip.run(case.writes, [], case.main)
+    assert len(result.output) == 3
+    if placeholder and length > 4:
+        expected = chip.NULL_PACKET[1:]
+    else:
+        expected = case.main[189:188 + length] + [0xFF] * (188 - length)
+    assert result.output[1] == [0x147] + expected
+    assert result.output[2][1:] == case.main[190 + length:189 + length + 188]
+    assert result.events == chip.EV_MAIN_SYNC_LOST
+
+
+@pytest.mark.parametrize("length,marks", [(4, False), (5, True)])
+def test_cut_mark(length, marks):
+    case = gen_cases.Case("cut_mark", 3, gen_cases.config(8, 1, 0x2, slot_map=0x0002))
+    case.ordinary()
+    start = len(case.main)
+    case.placeholders(mark=True)
+    del case.main[start + length:]
+    case.main.append(0x100)
+    case.ordinary(2)
+    result = chip.run(case.writes, [], case.main)
+    assert len(result.output) == 4
+    assert (result.mark_packet == 1) == marks
+    assert result.output[1][0] == (0x347 if marks else 0x147)
+
+
+def test_cut_in_group_slot_is_replaced():
+    case = gen_cases.Case("cut_group", 4, gen_cases.config(8, 1, 0x2))
+    case.ens_frame(9)
+    case.mark()
+    case.placeholders(59)
+    case.cut(2, placeholder=True)
+    case.placeholders(58)
+    case.ordinary()
+    result = chip.run(case.writes, case.ens, case.main, case.ens_hold, case.main_holds)
+    assert result.events == chip.EV_MAIN_SYNC_LOST | chip.EV_MAP_MISMATCH
+    assert result.groups_sent == 1 and len(result.output) == 120
+    image = result.emitted[0][1]
+    assert result.output[60][1:] == group.packet(image, 60)
+
+
+def test_cut_keeps_alignment_in_running_frame():
+    # group in slot 1, so the cuts fall between the mark and the group
+    case = gen_cases.Case("cut_align", 5, gen_cases.config(8, 1, 0x2, slot_map=0x0002))
+    case.ens_frame(9)
+    case.ordinary()
+    case.mark()
+    case.ordinary(20)
+    for length in (1, 2, 3, 4, 5):
+        case.cut(length, placeholder=length % 2 == 1)
+        case.mixed(10)
+    case.mixed(80)
+    case.placeholders(118)
+    result = chip.run(case.writes, case.ens, case.main, case.ens_hold, case.main_holds)
+    assert result.events == chip.EV_MAIN_SYNC_LOST
+    assert len(result.output) == result.main_packets == 1 + 156 + 118
+    assert result.group_starts == [1 + 156]
+    assert result.groups_sent == 1
 
 
 def test_mapped_slot_without_group():
