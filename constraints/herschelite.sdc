@@ -162,6 +162,12 @@ set_input_delay  -clock spi_sclk -min 0.0  [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 
+# spi_cs_n also reaches clk through the select's two-flop synchronizer, which
+# only learns that the select has been high since the chip reset. Like the
+# other crossings that path is bounded to one core period, counted from the
+# end of the select's input delay.
+set_max_delay [expr {45.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Interrupt and status, against clk at its pin
 # ----------------------------------------------------------------------------
