@@ -57,7 +57,14 @@ RTL_FILES   := $(SYNTH_RTL)
 # Only the chains drive these outputs, which the RTL ties low.
 scan_outputs.tx_model = scan_out
 
+# Faults of the bad inputs: one gate inverted (invert), a scan tail mux
+# with its inputs exchanged (stitch) and a spare inverter spliced into a
+# net (spare). The chip's are faults of its own scan and spare steps.
+bad_faults.tx_model    = invert
+bad_faults.herschelite = stitch spare
+
 SCAN_OUTPUTS    = $(scan_outputs.$(DESIGN_NAME))
+BAD_FAULTS      = $(or $(bad_faults.$(DESIGN_NAME)),$(error no bad-input faults are set for $(DESIGN_NAME)))
 SCAN_ENABLE     = scan_en
 PARTITIONS      = $(SYNTH_BLACKBOXES)
 PARTITION_STAGE ?= placed
@@ -89,10 +96,10 @@ def_to_verilog = $(call missing,$(1),run the layout flow through placement first
 job = python3 $(TOOLS)/eqcheck_job.py job --design $(DESIGN_FILE) --top $(DESIGN_NAME) \
   --golden in/ref.v --boxes in/ref.v.boxes --candidate $(1) \
   --liberty $(STD_LIB) in/pads.lib $(SRAM_LIBS) --constant $(SCAN_ENABLE)=0 --hints $(HINTS) \
-  --threads $(NUM_CORES) --budget $(EQUIV_BUDGET) --name $(CHECK) --output $(WORK)/$(CHECK).yaml
+  --threads $(NUM_CORES) --budget $(EQUIV_BUDGET) --name $(2) --output $(WORK)/$(2).yaml
 
-run = cd $(WORK) && { eqcheck --config $(CHECK).yaml > $(CHECK).out 2>&1; status=$$?; \
-  grep -h Verdict $(CHECK).out || tail -n 20 $(CHECK).out; echo "$(DESIGN_NAME) $(CHECK): exit $$status"; }
+run = cd $(WORK) && { eqcheck --config $(1).yaml > $(1).out 2>&1; status=$$?; \
+  grep -h -e "Found difference" -e Verdict $(1).out || tail -n 20 $(1).out; echo "$(DESIGN_NAME) $(1): exit $$status"; }
 
 .PHONY: reference placed-netlist check-placed check-bad check-synthesized
 
@@ -121,16 +128,22 @@ placed-netlist: reference
 
 # Last netlist of the flow
 check-placed: placed-netlist
-	$(call job,in/candidate.v $(PARTITIONS:%=in/%.v))
-	$(call run); exit $$status
+	$(call job,in/candidate.v $(PARTITIONS:%=in/%.v),$(CHECK))
+	$(call run,$(CHECK)); exit $$status
 
-# One gate inverted
+# Bad inputs, one fault each
 # Only a difference found (exit 1) counts here. A refusal or no answer
-# would show a broken job, not a check that sees the change.
+# would show a broken job, not a check that sees the change. Every fault
+# runs, and the target fails if any is missed.
 check-bad: placed-netlist
-	python3 $(TOOLS)/eqcheck_mutate.py --netlist $(INPUTS)/candidate.v --top $(DESIGN_NAME) --output $(INPUTS)/bad.v
-	$(call job,in/bad.v $(PARTITIONS:%=in/%.v))
-	$(call run); test $$status -eq 1 || { echo "$(DESIGN_NAME) bad: exit 1 (not equivalent) was expected"; exit 1; }
+	missed=""; \
+	for fault in $(BAD_FAULTS); do \
+	  python3 $(TOOLS)/eqcheck_mutate.py --fault $$fault --netlist $(INPUTS)/candidate.v --top $(DESIGN_NAME) \
+	    --output $(INPUTS)/bad_$$fault.v || exit 1; \
+	  $(call job,in/bad_$$fault.v $(PARTITIONS:%=in/%.v),bad_$$fault) || exit 1; \
+	  ( $(call run,bad_$$fault); test $$status -eq 1 ) || missed="$$missed $$fault"; \
+	done; \
+	test -z "$$missed" || { echo "$(DESIGN_NAME) bad: exit 1 (not equivalent) was expected for:$$missed"; exit 1; }
 
 # Synthesized netlist, to tell synthesis faults from layout faults
 check-synthesized: reference
@@ -141,7 +154,7 @@ check-synthesized: reference
 	  $(call missing,$(BUILD_DIR)/synth/$$partition/$$partition.v,run make synth-$$partition first); \
 	  cp $(BUILD_DIR)/synth/$$partition/$$partition.v $(INPUTS)/$$partition.v; \
 	done
-	$(call job,in/synthesized.v $(PARTITIONS:%=in/%.v))
-	$(call run); exit $$status
+	$(call job,in/synthesized.v $(PARTITIONS:%=in/%.v),$(CHECK))
+	$(call run,$(CHECK)); exit $$status
 
 endif
