@@ -184,9 +184,11 @@ check:
 # power and the at-speed BIST power and drop. The project's own checks run
 # on the signed-off layouts at both grades, the pad list, both grades'
 # board-timing sheets and the clock report are written, and the hand-off is
-# collected. Every step runs, whatever failed before it, and the run ends
-# non-zero if any step failed. The sign-off command waits for a lock, so
-# that one whole run at a time is in progress on the machine.
+# collected. The equivalence steps prove the placed netlists of the same
+# build, each with its bad inputs. Every step runs, whatever failed before
+# it, and the run ends non-zero if any step failed. The sign-off command
+# waits for a lock, so that one whole run at a time is in progress on the
+# machine.
 SIGNOFF_LOCK   ?= /var/cache/herschelite/signoff.lock
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
@@ -206,6 +208,7 @@ SIGNOFF_STEPS      = build-tx_model build-herschelite \
                      check-current check-current-100 check-current-bist \
                      check-scan-tx_model check-scan-herschelite \
                      check-floorplan-tx_model check-floorplan-herschelite \
+                     check-equiv-tx_model check-equiv-herschelite \
                      doc-pads doc-board-timing doc-board-timing-100 doc-clock handoff
 SIGNOFF_RUNS       = $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix power-typ-,$(SIGNOFF_CONFIGS)) \
                      $(addprefix bist-,$(SIGNOFF_CONFIGS))
@@ -216,6 +219,8 @@ signoff_goals.build-tx_model         = place-tx_model final-tx_model fill-tx_mod
 signoff_goals.build-herschelite      = place-herschelite final-herschelite fill-herschelite
 signoff_goals.check-scan-tx_model    = check-scan-tx_model SCAN_STAGE=signoff
 signoff_goals.check-scan-herschelite = check-scan-herschelite SCAN_STAGE=signoff
+signoff_goals.check-equiv-tx_model    = equiv-tx_model equiv-bad-tx_model
+signoff_goals.check-equiv-herschelite = equiv-herschelite equiv-bad-herschelite
 
 # BIST workload of each level's bench
 signoff_bist.tx_model        = test=tx_bist
@@ -307,6 +312,8 @@ help:
 	@echo "  ci-flow     synthesis and placement of tx_model"
 	@echo "  check       the test command that CI runs"
 	@echo "  check-scan-LEVEL check-scan-bad  scan shift simulation (SCAN_STAGE=placed, final or signoff)"
+	@echo "  equiv-LEVEL equiv-bad-LEVEL  equivalence of the placed netlist with the RTL, and bad inputs"
+	@echo "  equiv-synth-LEVEL  equivalence of the synthesized netlist with the RTL"
 	@echo "  check-flat check-flat-100  flat timing of both levels at 85 and 100 MHz, on the filled parasitics"
 	@echo "  check-current check-current-100 check-current-bist  rail current density of the workload"
 	@echo "              runs at each grade and of the at-speed BIST runs"

@@ -73,8 +73,11 @@ step floorplan make check-floorplan-tx_model check-floorplan-herschelite check-f
 # Scan shift through every chain of both placements, and bad inputs
 step scan make check-scan-tx_model check-scan-herschelite check-scan-bad
 
-# Equivalence of the partition's placed netlist with the RTL, and a bad input
+# Equivalence of each level's placed netlist with the RTL, and bad inputs.
+# The chip is proved flat with the partition's placed netlist, and its bad
+# inputs hold a scan tail mux and a spare cell wired wrongly.
 step equiv-tx_model make equiv-tx_model equiv-bad-tx_model
+step equiv-herschelite make equiv-herschelite equiv-bad-herschelite
 
 # Constraints and taps of each level at both grades before routing, on the
 # one placement
