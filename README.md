@@ -66,7 +66,7 @@ start to end, on a clean checkout of 9fa4a9a with an empty build folder:
 all 30 steps passed, SIGNOFF PASS at the four levels, the same layout
 byte for byte and the same figures, and every regenerated document
 equal to the committed one (run 47). The commits after 9fa4a9a change
-only documents and run records.
+documents, run records and the project's checks, not the layout sources.
 
 The plan's section 15 gives the timing of the 100 MHz grade: the paths of
 release 1.2's layout over 10 ns, the frame-store read budget, the skew
@@ -279,11 +279,13 @@ reserve and the metal-only procedure of the plan's section 12.
   after placement, a faulty case and a report of the routed spares and the
   clock leaves near them (plan, section 12).
 - The project's own checks, each shown to fail on a bad input: equivalence
-  of the placed netlists, the four-state reset simulation, the scan shift
-  through all eight chains, the floorplan and scan check, the clock report
-  with each macro's advance, flat timing in every mode on the filled
-  parasitics at both periods, current density, the spare cells, the pad
-  list, the board-timing sheet of each grade and the hand-off.
+  of each level's placed netlist with the RTL in functional mode (the chip
+  flat, with the partition's placed netlist in it), the four-state reset
+  simulation, the scan shift through all eight chains, the floorplan and
+  scan check, the clock report with each macro's advance, flat timing in
+  every mode on the filled parasitics at both periods, current density,
+  the spare cells, the pad list, the board-timing sheet of each grade and
+  the hand-off.
 - Hand-off views of both levels by `make handoff` (GDS, LEF, Liberty per
   corner, netlist, SPEF per corner, SDC per mode for each grade) with a
   manifest.
@@ -384,9 +386,10 @@ command's lock, design,
 bench, mutant and coverage checks on both levels and its lock, design and
 bench checks on the 100 MHz levels, the four-state reset simulation, both
 levels through placement with the placement checks, the floorplan and scan
-check, the scan shift, the equivalence check and the early sign-off runs
-of all four configurations on the placed layouts, and ends with a line of
-passed and failed steps. Other targets are listed by `make help`.
+check, the scan shift, the equivalence check of both levels and the early
+sign-off runs of all four configurations on the placed layouts, and ends
+with a line of passed and failed steps. Other targets are listed by
+`make help`.
 
 `make signoff` takes both levels to GDS and signs the one layout off at
 both speed grades: the sign-off command runs whole with `--record` on
@@ -394,8 +397,9 @@ both speed grades: the sign-off command runs whole with `--record` on
 `herschelite_100` at 100 MHz, then runs the power and IR checks of each
 again at the typical corner and in at-speed BIST. It runs the project's
 own checks on the signed-off layouts, with flat timing and current density
-at both grades, regenerates the pad list, the board-timing sheet of each
-grade and the clock report in `doc/`, and collects the hand-off into
+at both grades, and the equivalence check on both levels' placed netlists
+of the same build. It regenerates the pad list, the board-timing sheet of
+each grade and the clock report in `doc/`, and collects the hand-off into
 `build/handoff`. It ends with a count of passed and failed steps.
 
 `make release` then applies the sign-off command's release bars to all
