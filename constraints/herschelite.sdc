@@ -214,3 +214,17 @@ foreach other {ts_main_clk ts_ens_clk spi_sclk} {
   set_false_path -hold -from [get_clocks $other] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks $other]
 }
+
+# The TS and SPI domains exchange nothing in use, but the scan chains,
+# stitched by location, pass from one to another. Those scan-data paths are
+# timed on clk in shift mode, where every domain runs on it. Here they take
+# the crossings' bound, since their clocks have no common edge and the
+# nearest pair of edges would leave them under a nanosecond.
+foreach from {ts_main_clk ts_ens_clk spi_sclk} {
+  foreach to {ts_main_clk ts_ens_clk spi_sclk} {
+    if {$from ne $to} {
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
