@@ -346,3 +346,13 @@ decided something.
      - 0
      - 0.615 chip, 0.140 ``tx_model``
      - ``47_make_signoff_1_3.rst``
+   * - 48
+     - both
+     - release 1.4: four RTL repairs on a new chip layout, make signoff at both grades, release bars
+     - +0.229 chip at 100 MHz, +1.989 at 85 MHz, +1.590 and +3.350 ``tx_model`` (sign-off)
+     - 0
+     - +0.029 chip, +0.019 ``tx_model`` (fast, sign-off)
+     - not reported
+     - 0
+     - 0.615 chip, 0.140 ``tx_model``
+     - ``48_release_1_4.rst``

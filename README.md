@@ -13,21 +13,110 @@ sequence. The chip holds about 31,000 standard cells, ten SRAM macros and a
 
 ![Routed chip](doc/herschelite_routed.png)
 
-The picture shows the routed chip of release 1.3 (run 45,
+The picture shows the routed chip of release 1.4 (run 48,
 `runs/README.rst`), without its supply grid: the frame store in the
 southwest, the group memory along the north edge, the SCCC block above the
 frame store and `tx_model` in the southeast.
 
 ## Status
 
-Four releases stand. The table below gives each with its commit and run.
+Five releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
+| 1.4 | 0x11 | ba734ab | 48 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four; clock skew 0.777 ns over its 0.7 ns limit | release 1.3's function with four RTL defects repaired, on a new layout signed off at 85 and 100 MHz |
 | 1.3 | 0x11 | 9fa4a9a | 45 to 47 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
 | 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
 | 1.0 | 0x10 | 3d5a004 | 32 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | the first release |
+
+### Release 1.4
+
+Release 1.4 is commit ba734ab, signed off by run 48. It keeps release
+1.3's registers, VERSION (0x11) and floorplan, and repairs four defects at
+their causes. Each repair has a check in the chip bench that failed on
+release 1.3 and passes at both grades, and the reference model and the
+generated `lost_sync` case follow the repairs. The table below gives each.
+
+| Rule (Herschelite-MHPP interface) | Release 1.3 | Release 1.4 |
+|---|---|---|
+| A frame being filled is aborted (EVENTS[1]) by an ensemble fault (sections 5 and 6) | a receiver reset or sync loss let the frame go on with the wrong bytes | every ensemble sync loss, FIFO overflow and receiver reset aborts the filling frame |
+| Each input main-service packet gives exactly one output packet (section 2.2) | a packet cut in its first four bytes gave none, and the slot count slipped | a packet cut at any byte gives its packet, the bytes received and then 0xFF |
+| Output pins change only in the `clk` cycle after `ts_out_clk` rises (section 2.2) | a core reset or BIST start moved them off that cycle | only `rst_n` clears the pin registers, and a reset cuts the packet on its phase |
+| Ports accept nothing while the logic behind them is in reset (section 6) | an SPI write begun during `rst_n` was carried out | it is ignored, and a transfer starts 60 ns or more after `rst_n` rises |
+
+The chip was laid out again from synthesis, with the partition
+unchanged. Two constraint lines came with the repairs, each with its
+reason in the SDC: the select's path into its new `clk` synchronizer is
+bounded to one core period after its input delay, and the scan-data paths
+that the location stitch now runs between the TS and SPI domains take the
+crossings' bound outside shift mode. `make signoff` then ran once (run 48):
+31 of its 32 steps passed, with SIGNOFF PASS at `tx_model` (29 checks),
+`herschelite` (30), `tx_model_100` (29) and `herschelite_100` (30), and the
+power goal met at both grades. The project's clock check failed: the skew
+over both levels is 0.777 ns at the slow corner, over its 0.7 ns limit
+(open items below). The release bars then passed at `tx_model` and
+`tx_model_100` (30 checks each) and at `herschelite` and `herschelite_100`
+(31 each), one run at a time on that build: 29 of 30 and 17 of 20 mutants
+caught at the chip, the goals met and the recorded figures matched.
+
+The table below gives the targets of release 1.4 at both grades, beside
+release 1.3 (run 45). Release 1.4's figures come from run 48.
+
+| Target | Limit | Release 1.3, 85 MHz | Release 1.3, 100 MHz | Release 1.4, 85 MHz | Release 1.4, 100 MHz | Source |
+|---|---|---|---|---|---|---|
+| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.33 mW | 15.42 mW | 13.37 mW | 15.47 mW | sign-off power and goals |
+| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.855 ns | +0.095 ns | +1.989 ns (func, bist) | +0.229 ns (func, bist) | sign-off slack |
+| Setup, `tx_model` | slack >= 0 | +3.350 ns | +1.590 ns | +3.350 ns | +1.590 ns | sign-off slack |
+| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.051 and +0.019 ns | the same | +0.029 and +0.019 ns | the same | sign-off slack |
+| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.860, +0.024 ns | +0.100, +0.024 ns | +1.991, +0.024 ns | +0.231, +0.024 ns | own flat timing |
+| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.78 ns setup, 2.60 ns hold | margin 1.02 ns setup | margin 2.80 ns setup, 2.56 ns hold | margin 1.04 ns setup, 2.56 ns hold | board-timing sheets |
+| Insertion delay, clock pad to every sink | <= 3.5 ns | 2.809 ns slow, 1.318 ns fast | the same layout | 2.835 ns slow, 1.266 ns fast | the same layout | own clock report |
+| Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.694 ns slow, 0.327 ns fast | the same layout | **0.777 ns slow (missed)**, 0.279 ns fast | the same layout | own clock report |
+| Hold buffers | < 10% of cell area | 2.22% | the same layout | 2.21% chip, 1.91% both levels | the same layout | own clock report |
+| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | 0.28%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | sign-off ir |
+| Static IR drop, at-speed BIST over the March | the same | 1.34%, 1.46%; `tx_model` 0.041%, 0.035% | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | 1.31%, 1.40%; `tx_model` 0.041%, 0.035% | 1.48%, 1.58%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
+| Current density, worst share of the limit | within the technology LEF | 0.106 chip, 0.049 `tx_model`; BIST 0.421 chip | 0.124 chip, 0.057 `tx_model`; BIST 0.476 chip | 0.112 chip (VSS, Metal1), 0.049 `tx_model`; BIST 0.415 chip (VSS, TopMetal1) | 0.131 chip (VSS, Metal1), 0.057 `tx_model`; BIST 0.469 chip (VSS, TopMetal1) | own current-density check |
+| TS input clocks | up to 27 MHz (requirements, clocks and modes) | **missed**: each main-service packet on consecutive `ts_main_clk` cycles of 25 MHz or more | the same | **missed**, the same rule | the same | interface, section 2.1 |
+| Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,743 cycles | 11,739 cycles | 11,743 cycles | bench run `workload` |
+| Mutants, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | the same RTL | 29 of 30, 17 of 20 | the same RTL | sign-off mutants |
+| Mutants, `tx_model` | the same | 26 of 30, 18 of 20 | the same RTL | 26 of 30, 18 of 20 | the same RTL | sign-off mutants |
+| Line and branch coverage, chip | none set | 99.2%, 98.2% | | 99.1%, 98.1% | 99.1%, 97.9% | sign-off coverage |
+| Full scan | every flip-flop on a chain | 5,593 and 1,355 on eight chains | the same layout | 5,597 and 1,355 on eight chains, none off | the same layout | own scan shift check |
+| DRC, LVS | clean, no waiver | clean at both levels, with the fill | the same GDS | clean at both levels, with the fill; 807 Pad.fR markers noted | the same GDS | sign-off drc and lvs |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | run 48 |
+
+The workload power splits as below at the slow corner, in mW, with the
+partition counted at its own run of the same grade.
+
+| Group | Release 1.3, 85 MHz | Release 1.4, 85 MHz | Release 1.4, 100 MHz |
+|---|---|---|---|
+| Clock network of the chip | 1.76 | 1.79 | 2.08 |
+| Sequential of the chip | 2.77 | 2.78 | 3.22 |
+| Combinational of the chip | 0.40 | 0.40 | 0.44 |
+| SRAMs and `tx_model` | 4.49 | 4.49 | 5.21 |
+| Pads | 3.91 | 3.91 | 4.51 |
+| Total | 13.33 | 13.37 | 15.47 |
+
+At the typical corner the chip takes 15.44 mW at 85 MHz and 17.85 mW at
+100 MHz with the partition at its slow figure, or about 16.28 and
+18.85 mW with the partition's typical 4.50 and 5.30 mW (estimates).
+Over the March passes of the bench's bist run the chip draws 51.9 mW at
+85 MHz and 58.8 mW at 100 MHz, and the partition's own BIST 10.9 and
+12.8 mW.
+
+`signoff/pending` holds one row of the project's own, `fill_parasitics`,
+whose reason starts with `tool:`. The sign-off command's extraction reads
+the fill shapes of the DEFs and leaves them out, so its timing at both
+grades is without the fill's coupling. Version 1.6d gave the same
+parasitics with and without the fill on release 1.3's partition (run 45)
+and chip (run 46). The project's flat timing of both levels on the
+router's extraction of the filled DEFs, at both periods, stands in, and
+passes.
+
+The board-timing sheets of both grades, the clock report, the pad list
+and the hand-off views (`make handoff`, one set of layout views with an
+SDC per mode for each grade) in this checkout are those of release 1.4.
 
 ### Release 1.3
 
@@ -65,8 +154,7 @@ release 1.3's chip GDS (run 46). Finally `make signoff` ran once, from
 start to end, on a clean checkout of 9fa4a9a with an empty build folder:
 all 30 steps passed, SIGNOFF PASS at the four levels, the same layout
 byte for byte and the same figures, and every regenerated document
-equal to the committed one (run 47). The commits after 9fa4a9a change
-documents, run records and the project's checks, not the layout sources.
+equal to the committed one (run 47). Release 1.4 follows it.
 
 The plan's section 15 gives the timing of the 100 MHz grade: the paths of
 release 1.2's layout over 10 ns, the frame-store read budget, the skew
@@ -82,64 +170,8 @@ forwarded clock's own bound is one core period later than before, since
 the receiver needs only the data window at the pins that the port budgets
 check.
 
-The table below gives the targets against release 1.2 and both grades of
-release 1.3. Release 1.3's figures come from run 45, with the 85 MHz BIST drop and
-current density from run 46, release 1.2's from
-run 40, and releases 1.0 and 1.1 are in runs 32 and 36.
-
-| Target | Limit | Release 1.2 (85 MHz) | Release 1.3, 85 MHz | Release 1.3, 100 MHz | Source |
-|---|---|---|---|---|---|
-| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.42 mW | 13.33 mW | 15.42 mW | sign-off power and goals |
-| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.538 ns | +1.855 ns (func, bist) | +0.095 ns (func, bist) | sign-off slack |
-| Setup, `tx_model` | slack >= 0 | +3.108 ns | +3.350 ns | +1.590 ns | sign-off slack |
-| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.056 and +0.046 ns | +0.051 and +0.019 ns | +0.051 and +0.019 ns | sign-off slack |
-| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.407, +0.051 ns | +1.860, +0.024 ns | +0.100, +0.024 ns | own flat timing |
-| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.33 ns setup | margin 2.78 ns setup, 2.60 ns hold | margin 1.02 ns setup (slow) | board-timing sheets |
-| Insertion delay, clock pad to every sink | <= 3.5 ns | 2.772 ns | 2.809 ns slow, 1.318 ns fast | the same layout | own clock report |
-| Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.423 ns | 0.694 ns slow, 0.327 ns fast | the same layout | own clock report |
-| Hold buffers | < 10% of cell area | 2.48% | 2.22% | the same layout | own clock report |
-| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.28%, 0.31% | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | sign-off ir |
-| Static IR drop, at-speed BIST over the March | the same | not run | 1.34%, 1.46%; `tx_model` 0.041%, 0.035% (run 46) | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
-| Current density, worst share of the limit | within the technology LEF | 0.080 | 0.106 chip (VDD, Metal1), 0.049 `tx_model`; BIST 0.421 chip (VSS, TopMetal1, run 46) | 0.124 chip (VDD, Metal1), 0.057 `tx_model`; BIST 0.476 chip (VSS, TopMetal1) | own current-density check |
-| Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,739 cycles | 11,743 cycles | bench run `workload` |
-| Mutants at a release, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
-| Mutants at a release, `tx_model` | the same | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
-| Full scan | every flip-flop on a chain | 5,593 and 1,355 | 5,593 and 1,355 on eight chains, none off | the same layout | own scan shift check |
-| DRC, LVS | clean, no waiver | clean | clean at both levels, with the fill | the same GDS | sign-off drc and lvs |
-| Sign-off | SIGNOFF PASS at every level | run 40 | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | runs 45 to 47 |
-
-The workload power splits as below at the slow corner, in mW, with the
-partition counted at its own run of the same grade.
-
-| Group | Release 1.2 | Release 1.3, 85 MHz | Release 1.3, 100 MHz |
-|---|---|---|---|
-| Clock network of the chip | 1.74 | 1.76 | 2.04 |
-| Sequential of the chip | 2.77 | 2.77 | 3.21 |
-| Combinational of the chip | 0.40 | 0.40 | 0.45 |
-| SRAMs and `tx_model` | 4.59 | 4.49 | 5.21 |
-| Pads | 3.91 | 3.91 | 4.51 |
-| Total | 13.42 | 13.33 | 15.42 |
-
-At the typical corner the chip takes 15.39 mW at 85 MHz and 17.79 mW at
-100 MHz with the partition at its slow figure, or about 16.23 and
-18.78 mW with the partition's typical 4.50 and 5.30 mW (estimates).
-Over the March passes of the bench's bist run the chip draws 52.6 mW at
-85 MHz (run 46) and 59.6 mW at 100 MHz, and the partition's own BIST 10.9 and
-12.8 mW.
-
-`signoff/pending` holds one row of the project's own, `fill_parasitics`,
-whose reason starts with `tool:`. The sign-off command's extraction reads
-the fill shapes of the DEFs and leaves them out, so its timing at both
-grades is without the fill's coupling. Version 1.6d still does so: on
-release 1.3's partition (run 45) and chip (run 46) it gave the same
-parasitics with and without the fill, every line after the header alike.
-The project's flat
-timing of both levels on the router's extraction of the filled DEFs, at
-both periods, stands in, and passes.
-
-The board-timing sheets of both grades, the clock report, the pad list
-and the hand-off views (`make handoff`, one set of layout views with an
-SDC per mode for each grade) in this checkout are those of release 1.3.
+Release 1.3's targets, against release 1.2, are in run 45, with the
+85 MHz BIST drop and current density from run 46.
 
 ### Release 1.2
 
@@ -237,7 +269,7 @@ reserve and the metal-only procedure of the plan's section 12.
 - Specification, interface, design review, pad list, board-timing sheets
   of both grades, clock report and integration notes (`doc/`), with the
   reference model and its generated cases (`model/`, `tests/cases/`), all
-  of release 1.3.
+  of release 1.4.
 - The 100 MHz grade on the same layout: four sign-off configurations, the
   grade constraints at 10 ns, the layout flow closed at 10 ns, and the
   timing section of the plan (section 15) written from release 1.2's
@@ -292,6 +324,45 @@ reserve and the metal-only procedure of the plan's section 12.
 
 ### Open
 
+- The clock skew over both levels is 0.777 ns at the slow corner, over the
+  specification's 0.7 ns (run 48). The latest sinks are the BIST
+  controller's registers behind its clock gate, at 2.835 ns, about
+  0.26 ns after their group's mean, and the earliest pin is the frame-store
+  macro `u_fs3` at 2.058 ns, which leads its capture registers by design.
+  The frame-store lead is trimmed against its own capture registers only,
+  and no step judges the whole tree against the earliest pin. The
+  partition's interleaver macro pins follow at 2.071 ns, so a shorter
+  frame-store lead alone would leave about 0.77 ns (a trial in run 48).
+  The late gated branches must come in by about 0.14 ns, and the chip be
+  signed off again. The sign-off command's clock check, which judges ports
+  and propagation, passes.
+- The main-service input must send each packet's 188 bytes on
+  consecutive `ts_main_clk` cycles of 25 MHz or more (interface, section
+  2.1), while the requirements let the TS clocks run at any rate up to
+  27 MHz with gaps. A passed packet is sent on while it still arrives,
+  and the 64-byte main FIFO runs dry for a slower source or one with idle
+  cycles inside a packet: `ts_out_valid` then falls after 6 to 26 bytes of
+  an output packet. This is a miss of the requirements' input clock range.
+- A main-service packet whose header arrives while all four packet
+  descriptors are in use is still dropped whole (EVENTS[4]), so it gives no
+  output packet. The input spacing rule keeps that from happening, and no
+  bench run reaches it (the chip's surviving mutant 94).
+- The bench's `bist` run has one BIST start in traffic, so its output phase
+  check catches a pin that moves off its phase only where that start
+  lands; the `soft_resets` run writes its core reset twice, one `clk` cycle
+  apart, so that one of them always lands off the phase. A main-service
+  packet other than a placeholder cut after its fifth byte is checked by
+  the model's tests, not by a generated case, because the bench's spacing
+  of sync-marked bytes would stall the input mid-packet (the miss above).
+- An SPI transfer must start 60 ns or more after `rst_n` rises, five `clk`
+  cycles in which the serial side stays clear until the select has been
+  seen high; the bench's first transfer after `rst_n` starts then.
+- The chip's equivalence check proves the placed netlist in functional
+  mode only (`scan_en` low), so the scan shift and chain order rest on the
+  scan shift simulation. Of the layout faults tried as bad inputs, a spare
+  output held on one input of a gate next to a macro pin and a flop's D and
+  scan inputs exchanged ended undecided (exit 2), which fails the check
+  without naming the fault.
 - The sign-off command's extraction leaves out the fill that each level's
   DEF holds, so its timing of both levels is without the fill, and so are
   the partition's timing views, the board-timing sheet and the clock
@@ -315,20 +386,18 @@ reserve and the metal-only procedure of the plan's section 12.
   fail in simulation, so `bist_fail` is never set.
 - The chip's mutant check simulates netlists without the RTL's assertions,
   so the gate assertions catch no mutant there; they act in every bench
-  run on the RTL. The chip catches 16 of its 20 control mutants, two above
-  the bar. The survivors are a slot-scheduler header drop with all four
-  descriptors full, which no run reaches, a frame-store read enable of the
-  second buffer's encode reads, whose parity rows no run emits, the SCCC
-  reader's phase register left out of reset, which the simulator's start
-  does not expose, and a receiver FIFO entry's gate held open, plus one
-  of all 30, an initialization-byte range that the packet formatter's
-  model feed loses. Assertions added in the RTL fail on the read enable,
-  the reader's phase and the lost range in RTL simulation, but the
-  mutant check does not run them.
-- The chip bench's twelve runs take 66 s together at 85 MHz in the
-  sign-off runs, over the sign-off command's guide of 40 s, because every
-  gated clock costs simulation time. Nothing fails on it, and the gate
-  simulation and mutants run longer.
+  run on the RTL. The chip catches 17 of its 20 control mutants (run 48),
+  three above the bar. The survivors are a slot-scheduler header drop with
+  all four descriptors full, which no run reaches, a frame-store read
+  enable of the second buffer's encode reads, whose parity rows no run
+  emits, and a receiver FIFO entry's gate held open, plus one of all 30,
+  an initialization-byte range that the packet formatter's model feed
+  loses. Assertions added in the RTL fail on the read enable and the lost
+  range in RTL simulation, but the mutant check does not run them.
+- The chip bench's twelve runs take 54 s together at 85 MHz in the
+  sign-off run and about 62 s in CI, over the sign-off command's guide of
+  40 s, because every gated clock costs simulation time. Nothing fails on
+  it, and the gate simulation and mutants run longer.
 - The datapath clock's stop rule of the interface (section 7.3) is checked
   by no bench, since the benches do not reach inside the design.
 - The exciters must clear their interleaver and trellis state at the same
@@ -344,28 +413,22 @@ reserve and the metal-only procedure of the plan's section 12.
   release of over 10,000 cells does. They were run by the sign-off
   command on the chips of release 1.2 (run 40) and release 1.3 (run 46),
   from a scratch configuration that differs only in that setting, and
-  passed. The partition's own sign-off runs them on every run.
+  passed; they were not run on release 1.4's chip. The partition's own
+  sign-off runs them on every run.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
-- The skew over both levels is 0.694 ns at the slow corner, within the
-  0.7 ns limit by 6 ps, because the frame store's clock pins now lead its
-  capture registers, which are among the latest sinks, by up to 0.56 ns,
-  and the output registers' feeds made the frame builder's branch about
-  0.06 ns later (run 44). It is the layout's thinnest figure, and a change
-  to the tree must be judged against it.
-- The group memory `u_gm2` clock pin trails its earliest register by
-  0.019 ns, so its hold lead of release 1.2 is gone. Its inputs keep their
-  hold at the fast corner, and the chip's worst hold there is +0.051 ns.
-  The partition's own fast hold is +0.019 ns.
-- The nearest clock leaf with a free load of 42 of the 53 spare
+- The chip's worst hold at the fast corner is +0.029 ns and the
+  partition's +0.019 ns. On release 1.3 the group memory `u_gm2` clock pin
+  trailed its earliest register by 0.019 ns; release 1.4's layout was not
+  measured for it.
+- The nearest clock leaf with a free load of 44 of the 55 spare
   flip-flops is behind a clock gate, so a metal-only change that uses such
   a spare must check that the gate opens on every cycle that the new
   register loads, or take a leaf that no gate stops (plan, section 12.3;
-  design review, finding 22). No `clk` leaf carries eight loads, but
-  two leaves of the `ts_main_clk` tree each drive eight of the receiver
-  FIFO's entry gates, as the tree builder made them; the spare report
-  reads 1,029 of 1,031 leaves with a free load.
+  design review, finding 22). One leaf carries eight loads, as the tree
+  builder made it; the spare report of run 48 reads 967 of 968 leaves
+  with a free load.
 - The typical-corner power of the chip with the partition at its typical
   figure is an estimate, because the sign-off command counts the partition
   at its slow run in both corners.
