@@ -243,8 +243,9 @@ this run, and the regenerated pad list came out unchanged.
 5. Release bars
 ===============
 
-The release bars ran after ``make signoff`` on its build, one run at a
-time, each in a folder of its own.
+The release bars ran on the build of ``make signoff``, each in a folder of
+its own: the partition's beside its chip runs, once its own runs were done,
+and the chip's after it, one at a time.
 
 .. code-block:: text
 
@@ -253,9 +254,9 @@ time, each in a folder of its own.
    SIGNOFF PASS herschelite: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS herschelite_100: 31 passed; not applicable: frozen, rebuilt, faults
 
-Each chip run took about 47 minutes at eight threads. The record check of
+Each chip run took about 46 minutes at eight threads. The record check of
 each compared its figures with those that ``make signoff`` recorded and
-passed. The chip's surviving mutants are those of section 4: an
+passed. The chip's four surviving mutants are an
 initialization-byte range of the packet formatter, the scheduler's header
 drop with all descriptors in use, a frame-store read enable of the encode
 reads and a receiver FIFO entry's gate.
