@@ -30,6 +30,11 @@ export ADDITIONAL_SLOW_LIBS += $(TX_MODEL_VIEWS)/tx_model_slow.lib
 export ADDITIONAL_FAST_LIBS += $(TX_MODEL_VIEWS)/tx_model_fast.lib
 export ADDITIONAL_TYP_LIBS  += $(TX_MODEL_VIEWS)/tx_model_typ.lib
 
+# The partition's routed layout and constraints, from which the tree steps
+# measure its own clock insertion (tree_spread.tcl)
+export PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/tx_model/results/ihp-sg13g2/tx_model/base
+export PARTITION_SDC      = $(PROJECT_ROOT)/constraints/tx_model.sdc
+
 # ------------------------------------------------------------------------------
 # Netlist and constraints
 # ------------------------------------------------------------------------------

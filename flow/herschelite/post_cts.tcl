@@ -453,6 +453,21 @@ set_dont_touch [get_cells [$branch getName]]
 utl::info FLW 767 [format "tx_model clock pin fed from %s at %.3f ns, its registers from about %.3f ns, the top's at %.3f ns on average." \
   [$net getName] $arrival [expr {$arrival + $partition_latency}] $top_mean]
 
+# ------------------------------------------------------------------------------
+# Spread of the whole tree
+# ------------------------------------------------------------------------------
+# The tree builder balances the gated branches against the free ones only
+# coarsely, and the taps above move the macros and the partition. The
+# spread over every clock pin of both levels is bounded here on the
+# placement estimates (tree_spread.tcl), so that the timing repair below
+# sees the tree as it will stand; the global-route hook bounds it again on
+# the routes.
+source $::env(PROJECT_ROOT)/flow/herschelite/tree_spread.tcl
+set spread [spread_bound -placement 0.70 0.12]
+if {$spread > 0.64} {
+  utl::warn FLW 768 [format "Clock spread %.3f ns on the placement estimates after the bound." $spread]
+}
+
 detailed_placement
 estimate_parasitics -placement
 
