@@ -538,7 +538,9 @@ registers on the top's mean, so every sink is reached by 3.16 ns at the slow
 corner, with 0.317 ns of skew over both levels. From release 1.2 the
 trunk keeps four of its stages and the tree below it is built for power
 (section 14.5), and every sink is reached by 2.77 ns at the slow corner,
-with 0.423 ns of skew over both levels.
+with 0.423 ns of skew over both levels. Both tree steps bound the spread of
+the whole tree, both levels and the macro clock pins included, against the
+skew limit (section 15.3).
 
 The frame-store read is the tightest path. The macro gives data 9.13 ns after
 its clock at the slow corner, 9.59 ns with the 5% derate, against 11.41 ns
@@ -1634,43 +1636,62 @@ about +0.4 ns, while the macro inputs' hold, which the SRAMs ask 1.05 to
 1.11 ns of at the slow corner, gains the same amount. In BIST the macro
 inputs keep +5.16 ns.
 
-15.3 Skew with the advance
---------------------------
+15.3 Spread of the whole tree
+-----------------------------
 
-The skew limit of 0.7 ns counts the macro clock pins. Release 1.2 reaches
-every sink between 2.349 ns (the group memory ``u_gm1``) and 2.772 ns (a
-frame-store capture register) at the slow corner, 0.423 ns apart. With
-the frame-store pins moved ahead of their capture registers, the earliest
-sink becomes a frame-store clock pin, and the skew is budgeted as the
-latest sink of both levels against it, as the table below gives.
+The skew limit of 0.7 ns counts every register and macro clock pin of both
+levels. The frame-store pins lead their capture registers (section 15.2),
+so the earliest sinks are frame-store clock pins and the partition's SRAM
+pins, and the latest are registers behind the gates of the frame builder's
+lanes and of the BIST controller. The tree builder balances gated branches
+against free ones only coarsely, so both tree steps bound the spread of
+the whole tree (line T3):
+
+- Every ``clk`` pin counts: the top's registers and SRAM pins on the
+  functional clock, and the partition's pins, placed at its clock pin plus
+  its own earliest and latest insertion (0.718 and 0.944 ns), which are
+  measured on its routed layout with its own constraints and derates,
+  since its timing view gives a tree latency without the derates.
+- The target is the limit less 0.12 ns. Where the partition's earliest pin
+  leads every top pin, a stage in front of its branch buffer moves it
+  later. Each branch whose latest pin lies beyond the target is then fed
+  through a buffer of its own from an earlier tree net: a clock gate by
+  its clock input, a branch behind no gate by its leaf buffer. A move
+  counts only if no other pin shifts by more than 40 ps, the tree's latest
+  pin comes no later and its earliest no earlier, and it goes no earlier
+  than the target needs. The branches of the frame-store capture
+  registers stay, since the lead over them is trimmed on its own.
+- The tree step bounds the spread on placement estimates before its
+  timing repair. The global-route hook bounds it again after the
+  frame-store trim, shortens a frame-store lead within its window of 0.36
+  to 0.45 ns where the spread still exceeds the target, repairs timing,
+  and stops the layout if the spread reads within 0.06 ns of the limit.
+
+The global routes read the spread short of the sign-off extraction: by
+about 0.06 ns over the whole tree, and by up to 0.18 ns at the registers
+of the frame builder's write gate, whose branch ends in ``sg13g2_buf_1``
+and ``sg13g2_buf_2`` leaves. The table below gives the spread at each step
+of release 1.4's layout, run 49.
 
 .. list-table::
    :header-rows: 1
 
-   * - Term
-     - ns
-   * - Earliest frame-store capture register, release 1.2
-     - 2.660
-   * - Advance, at most
-     - 0.56
-   * - Earliest frame-store clock pin
-     - 2.10
-   * - Latest sink, release 1.2
-     - 2.772
-   * - Skew, an estimate
-     - 0.67
-
-The group memory and SCCC clock pins keep their hold advance of up to
-0.25 ns, and the rest of the tree stays as built for power (section 14),
-so the clock network's power of release 1.2 (1.74 mW at 85 MHz) is kept.
-No leaf is moved after the macro taps (line T3). A feed of the late leaves
-from higher up the tree was tried on placement estimates, which read the
-gated leaves up to 0.2 ns late, and each move slowed its siblings, so it
-moved 178 leaves and was dropped (run 43). Since the latest sinks are the
-frame-store capture registers themselves, the skew is held by the lead:
-with the lead at most 0.56 ns routed and the capture registers of one
-macro within about 0.12 ns, the latest sink stays about 0.68 ns or less
-from the earliest frame-store pin.
+   * - Step
+     - Estimate
+     - Spread before (ns)
+     - Spread after (ns)
+   * - Tree step
+     - placement
+     - 0.904
+     - 0.668
+   * - Global-route hook
+     - global routes
+     - 0.725
+     - 0.615
+   * - Sign-off extraction, slow corner
+     - extracted
+     -
+     - 0.676 ns
 
 15.4 Ports at 100 MHz
 ---------------------
@@ -1733,9 +1754,10 @@ measured on the release layout.
      - every other path at or above 0 ns
      - every other setup path +0.597 ns or more (a column lane); the lane enable of run 41 met (run 45)
    * - T3
-     - No late leaf moved, the skew held by the frame-store lead
-     - skew at most about 0.68 ns
-     - 0.694 ns at the slow corner, 0.327 ns at the fast (run 45)
+     - Spread of the whole tree, both levels, bounded at the tree step and
+       on the global routes (section 15.3)
+     - 0.615 ns on the global routes
+     - 0.676 ns at the slow corner, 0.253 ns at the fast (run 49)
    * - T4
      - Clock taps moved only onto tree nets of six loads or fewer
      - every leaf keeps one free load
