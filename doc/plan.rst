@@ -945,7 +945,7 @@ insertion delay, and its setup and hold are timed after the change like
 any other path.
 
 The flow leaves room for this. The table below counts the leaves of the
-routed chip's trees by their loads (``make report-spares``).
+routed chip's trees by their loads (``make report-spares``, run 49).
 
 .. list-table::
    :header-rows: 1
@@ -960,18 +960,19 @@ routed chip's trees by their loads (``make report-spares``).
      - 7
      - 8
    * - Leaves
-     - 42
-     - 81
-     - 125
-     - 128
-     - 375
-     - 324
-     - 88
-     - 19
+     - 25
+     - 24
+     - 46
+     - 46
+     - 138
+     - 193
+     - 501
+     - 1
 
-Of the 1,182 leaves, 1,163 can take another load. Every spare flip-flop
+Of the 974 leaves, 973 can take another load. Every spare flip-flop
 has a leaf with a free load on the tree of its nearest register, at a
-median distance of 24.2 um and 76.6 um at most.
+median distance of 28.7 um and 330.4 um at most; 44 of the 55 find it
+behind a clock gate.
 
 12.4 Metal-only change
 ----------------------

@@ -356,3 +356,13 @@ decided something.
      - 0
      - 0.615 chip, 0.140 ``tx_model``
      - ``48_release_1_4.rst``
+   * - 49
+     - both
+     - release 1.4 laid out again with the spread of the whole clock tree bounded at the tree step and on the global routes; skew 0.676 ns; make signoff at both grades, release bars
+     - +0.183 chip at 100 MHz, +1.943 at 85 MHz, +1.590 and +3.350 ``tx_model`` (sign-off)
+     - 0
+     - +0.060 chip, +0.019 ``tx_model`` (fast, sign-off)
+     - not reported
+     - 0
+     - 0.615 chip, 0.140 ``tx_model``
+     - ``49_release_1_4_spread.rst``

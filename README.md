@@ -13,7 +13,7 @@ sequence. The chip holds about 31,000 standard cells, ten SRAM macros and a
 
 ![Routed chip](doc/herschelite_routed.png)
 
-The picture shows the routed chip of release 1.4 (run 48,
+The picture shows the routed chip of release 1.4 (run 49,
 `runs/README.rst`), without its supply grid: the frame store in the
 southwest, the group memory along the north edge, the SCCC block above the
 frame store and `tx_model` in the southeast.
@@ -24,7 +24,7 @@ Five releases stand. The table below gives each with its commit and run.
 
 | Release | Revision | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|---|
-| 1.4 | 0x11 | ba734ab | 48 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four; clock skew 0.777 ns over its 0.7 ns limit | release 1.3's function with four RTL defects repaired, on a new layout signed off at 85 and 100 MHz |
+| 1.4 | 0x11 | c1d9e9c | 49 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four | release 1.3's function with four RTL defects repaired, on a new layout signed off at 85 and 100 MHz |
 | 1.3 | 0x11 | 9fa4a9a | 45 to 47 | SIGNOFF PASS at `tx_model`, `herschelite`, `tx_model_100` and `herschelite_100`; release bars at all four | release 1.2's function on a new layout closed at 10 ns and signed off at 85 and 100 MHz |
 | 1.2 | 0x11 | 538f008 | 40 | SIGNOFF PASS at `tx_model` and `herschelite`; release bars at both | revision 0x11 built from the sources on a new placement and clock tree, with clock gating that cuts the workload power from 22.41 to 13.42 mW |
 | 1.1 | 0x11 | 9426263 | 36 | SIGNOFF PASS at `tx_model`, `herschelite` and `herschelite_eco`; release bars at `tx_model` and `herschelite_eco` | release 1.0 with CONTROL bit 4 (IRQ_ACTIVE_LOW) and VERSION 0x11, made on release 1.0's routed chip with metal only |
@@ -32,7 +32,9 @@ Five releases stand. The table below gives each with its commit and run.
 
 ### Release 1.4
 
-Release 1.4 is commit ba734ab, signed off by run 48. It keeps release
+Release 1.4 is commit c1d9e9c, signed off by run 49: the RTL of commit
+ba734ab on a layout whose clock-tree steps bound the spread of the whole
+tree (commit 2f8e828). It keeps release
 1.3's registers, VERSION (0x11) and floorplan, and repairs four defects at
 their causes. Each repair has a check in the chip bench that failed on
 release 1.3 and passes at both grades, and the reference model and the
@@ -45,74 +47,77 @@ generated `lost_sync` case follow the repairs. The table below gives each.
 | Output pins change only in the `clk` cycle after `ts_out_clk` rises (section 2.2) | a core reset or BIST start moved them off that cycle | only `rst_n` clears the pin registers, and a reset cuts the packet on its phase |
 | Ports accept nothing while the logic behind them is in reset (section 6) | an SPI write begun during `rst_n` was carried out | it is ignored, and a transfer starts 60 ns or more after `rst_n` rises |
 
-The chip was laid out again from synthesis, with the partition
-unchanged. Two constraint lines came with the repairs, each with its
-reason in the SDC: the select's path into its new `clk` synchronizer is
-bounded to one core period after its input delay, and the scan-data paths
-that the location stitch now runs between the TS and SPI domains take the
-crossings' bound outside shift mode. `make signoff` then ran once (run 48):
-31 of its 32 steps passed, with SIGNOFF PASS at `tx_model` (29 checks),
-`herschelite` (30), `tx_model_100` (29) and `herschelite_100` (30), and the
-power goal met at both grades. The project's clock check failed: the skew
-over both levels is 0.777 ns at the slow corner, over its 0.7 ns limit
-(open items below). The release bars then passed at `tx_model` and
-`tx_model_100` (30 checks each) and at `herschelite` and `herschelite_100`
-(31 each), one run at a time on that build: 29 of 30 and 17 of 20 mutants
-caught at the chip, the goals met and the recorded figures matched.
+The chip was laid out from synthesis, with the partition unchanged. Two
+constraint lines came with the repairs, each with its reason in the SDC:
+the select's path into its new `clk` synchronizer is bounded to one core
+period after its input delay, and the scan-data paths that the location
+stitch now runs between the TS and SPI domains take the crossings' bound
+outside shift mode. Both clock-tree steps bound the spread over every
+register and macro clock pin of both levels against the skew limit, the
+partition's pins counted at its own measured insertion (plan, section
+15.3). `make signoff` then ran once (run 49): all 32 of its steps passed,
+with SIGNOFF PASS at `tx_model` (29 checks), `herschelite` (30),
+`tx_model_100` (29) and `herschelite_100` (30), the power goal met at both
+grades and the skew at 0.676 ns. The release bars then passed at
+`tx_model` and `tx_model_100` (30 checks each) and at `herschelite` and
+`herschelite_100` (31 each), one chip run at a time on that build: 29 of
+30 and 17 of 20 mutants caught at the chip, the goals met and the recorded
+figures matched.
 
 The table below gives the targets of release 1.4 at both grades, beside
-release 1.3 (run 45). Release 1.4's figures come from run 48.
+release 1.3 (run 45). Release 1.4's figures come from run 49.
 
 | Target | Limit | Release 1.3, 85 MHz | Release 1.3, 100 MHz | Release 1.4, 85 MHz | Release 1.4, 100 MHz | Source |
 |---|---|---|---|---|---|---|
-| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.33 mW | 15.42 mW | 13.37 mW | 15.47 mW | sign-off power and goals |
-| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.855 ns | +0.095 ns | +1.989 ns (func, bist) | +0.229 ns (func, bist) | sign-off slack |
+| Workload power at the slow corner, with `tx_model` | goal at most 17.9 mW at each grade | 13.33 mW | 15.42 mW | 13.54 mW | 15.66 mW | sign-off power and goals |
+| Setup at the slow corner with 5% OCV, chip | slack >= 0 in every mode | +1.855 ns | +0.095 ns | +1.943 ns (func, bist) | +0.183 ns (func, bist) | sign-off slack |
 | Setup, `tx_model` | slack >= 0 | +3.350 ns | +1.590 ns | +3.350 ns | +1.590 ns | sign-off slack |
-| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.051 and +0.019 ns | the same | +0.029 and +0.019 ns | the same | sign-off slack |
-| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.860, +0.024 ns | +0.100, +0.024 ns | +1.991, +0.024 ns | +0.231, +0.024 ns | own flat timing |
-| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.78 ns setup, 2.60 ns hold | margin 1.02 ns setup | margin 2.80 ns setup, 2.56 ns hold | margin 1.04 ns setup, 2.56 ns hold | board-timing sheets |
-| Insertion delay, clock pad to every sink | <= 3.5 ns | 2.809 ns slow, 1.318 ns fast | the same layout | 2.835 ns slow, 1.266 ns fast | the same layout | own clock report |
-| Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.694 ns slow, 0.327 ns fast | the same layout | **0.777 ns slow (missed)**, 0.279 ns fast | the same layout | own clock report |
-| Hold buffers | < 10% of cell area | 2.22% | the same layout | 2.21% chip, 1.91% both levels | the same layout | own clock report |
-| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | 0.28%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | sign-off ir |
-| Static IR drop, at-speed BIST over the March | the same | 1.34%, 1.46%; `tx_model` 0.041%, 0.035% | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | 1.31%, 1.40%; `tx_model` 0.041%, 0.035% | 1.48%, 1.58%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
-| Current density, worst share of the limit | within the technology LEF | 0.106 chip, 0.049 `tx_model`; BIST 0.421 chip | 0.124 chip, 0.057 `tx_model`; BIST 0.476 chip | 0.112 chip (VSS, Metal1), 0.049 `tx_model`; BIST 0.415 chip (VSS, TopMetal1) | 0.131 chip (VSS, Metal1), 0.057 `tx_model`; BIST 0.469 chip (VSS, TopMetal1) | own current-density check |
+| Hold at the fast corner, chip and `tx_model` | slack >= 0 | +0.051 and +0.019 ns | the same | +0.060 and +0.019 ns | the same | sign-off slack |
+| Flat, both levels, with the fill: setup and fast hold | slack >= 0 in every mode | +1.860, +0.024 ns | +0.100, +0.024 ns | +1.949, +0.024 ns | +0.189, +0.024 ns | own flat timing |
+| `irq` and `status` at the pin | board setup 1.0 ns, hold 0 against `clk` | margin 2.78 ns setup, 2.60 ns hold | margin 1.02 ns setup | margin 2.62 ns setup, 2.57 ns hold | margin 0.86 ns setup, 2.57 ns hold | board-timing sheets |
+| Insertion delay, clock pad to every sink | <= 3.5 ns | 2.809 ns slow, 1.318 ns fast | the same layout | 2.714 ns slow, 1.227 ns fast | the same layout | own clock report |
+| Skew, every flop and macro clock pin of both levels | <= 0.7 ns | 0.694 ns slow, 0.327 ns fast | the same layout | 0.676 ns slow, 0.253 ns fast | the same layout | own clock report |
+| Hold buffers | < 10% of cell area | 2.22% | the same layout | 2.20% chip, 1.91% both levels | the same layout | own clock report |
+| Static IR drop, workload, slow | <= 2.0% chip, 1.0% `tx_model` per rail | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | 0.29%, 0.31%; `tx_model` 0.024%, 0.026% | 0.33%, 0.36%; `tx_model` 0.028%, 0.030% | sign-off ir |
+| Static IR drop, at-speed BIST over the March | the same | 1.34%, 1.46%; `tx_model` 0.041%, 0.035% | 1.51%, 1.65%; `tx_model` 0.048%, 0.042% | 1.31%, 1.39%; `tx_model` 0.041%, 0.035% | 1.48%, 1.57%; `tx_model` 0.048%, 0.042% | sign-off ir on the bist run |
+| Current density, worst share of the limit | within the technology LEF | 0.106 chip, 0.049 `tx_model`; BIST 0.421 chip | 0.124 chip, 0.057 `tx_model`; BIST 0.476 chip | 0.119 chip (VSS, Metal1), 0.049 `tx_model`; BIST 0.416 chip (VSS, TopMetal1) | 0.140 chip (VSS, Metal1), 0.057 `tx_model`; BIST 0.471 chip (VSS, TopMetal1) | own current-density check |
 | TS input clocks | up to 27 MHz (requirements, clocks and modes) | **missed**: each main-service packet on consecutive `ts_main_clk` cycles of 25 MHz or more | the same | **missed**, the same rule | the same | interface, section 2.1 |
 | Frame encoding time | <= 25,500 cycles | 11,739 cycles | 11,743 cycles | 11,739 cycles | 11,743 cycles | bench run `workload` |
 | Mutants, chip | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | the same RTL | 29 of 30, 17 of 20 | the same RTL | sign-off mutants |
 | Mutants, `tx_model` | the same | 26 of 30, 18 of 20 | the same RTL | 26 of 30, 18 of 20 | the same RTL | sign-off mutants |
-| Line and branch coverage, chip | none set | 99.2%, 98.2% | | 99.1%, 98.1% | 99.1%, 97.9% | sign-off coverage |
+| Line and branch coverage, chip | none set | 99.2%, 98.2% | | 99.15%, 98.08% | 99.15%, 97.88% | sign-off coverage |
 | Full scan | every flip-flop on a chain | 5,593 and 1,355 on eight chains | the same layout | 5,597 and 1,355 on eight chains, none off | the same layout | own scan shift check |
 | DRC, LVS | clean, no waiver | clean at both levels, with the fill | the same GDS | clean at both levels, with the fill; 807 Pad.fR markers noted | the same GDS | sign-off drc and lvs |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | run 48 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | run 49 |
 
 The workload power splits as below at the slow corner, in mW, with the
 partition counted at its own run of the same grade.
 
 | Group | Release 1.3, 85 MHz | Release 1.4, 85 MHz | Release 1.4, 100 MHz |
 |---|---|---|---|
-| Clock network of the chip | 1.76 | 1.79 | 2.08 |
-| Sequential of the chip | 2.77 | 2.78 | 3.22 |
-| Combinational of the chip | 0.40 | 0.40 | 0.44 |
+| Clock network of the chip | 1.76 | 1.96 | 2.28 |
+| Sequential of the chip | 2.77 | 2.79 | 3.23 |
+| Combinational of the chip | 0.40 | 0.39 | 0.44 |
 | SRAMs and `tx_model` | 4.49 | 4.49 | 5.21 |
 | Pads | 3.91 | 3.91 | 4.51 |
-| Total | 13.33 | 13.37 | 15.47 |
+| Total | 13.33 | 13.54 | 15.66 |
 
-At the typical corner the chip takes 15.44 mW at 85 MHz and 17.85 mW at
-100 MHz with the partition at its slow figure, or about 16.28 and
-18.85 mW with the partition's typical 4.50 and 5.30 mW (estimates).
-Over the March passes of the bench's bist run the chip draws 51.9 mW at
-85 MHz and 58.8 mW at 100 MHz, and the partition's own BIST 10.9 and
-12.8 mW.
+The clock network of release 1.4 includes the twelve buffers that the
+tree steps add to bound the spread (0.17 mW at 85 MHz). At the typical
+corner the chip takes 15.63 mW at 85 MHz and 18.08 mW at 100 MHz with the
+partition at its slow figure, or about 16.47 and 19.07 mW with the
+partition's typical 4.50 and 5.30 mW (estimates). Over the March passes
+of the bench's bist run the chip draws 52.1 mW at 85 MHz and 59.0 mW at
+100 MHz, and the partition's own BIST 10.9 and 12.8 mW.
 
 `signoff/pending` holds one row of the project's own, `fill_parasitics`,
 whose reason starts with `tool:`. The sign-off command's extraction reads
 the fill shapes of the DEFs and leaves them out, so its timing at both
 grades is without the fill's coupling. Version 1.6d gave the same
 parasitics with and without the fill on release 1.3's partition (run 45)
-and chip (run 46). The project's flat timing of both levels on the
-router's extraction of the filled DEFs, at both periods, stands in, and
-passes.
+and chip (run 46), and on the partition again in run 49. The project's
+flat timing of both levels on the router's extraction of the filled
+DEFs, at both periods, stands in, and passes.
 
 The board-timing sheets of both grades, the clock report, the pad list
 and the hand-off views (`make handoff`, one set of layout views with an
@@ -275,6 +280,10 @@ reserve and the metal-only procedure of the plan's section 12.
   timing section of the plan (section 15) written from release 1.2's
   layout timed at 10 ns before any change and reviewed (design review,
   section 5, findings 24 to 33, each with its fix and cover).
+- The spread of the whole clock tree, both levels and the macro clock
+  pins included, bounded against the skew limit at the tree step and on
+  the global routes, with the partition counted at its own measured
+  insertion (plan, section 15.3, line T3).
 - The frame-store clock lead measured from each macro's earliest capture
   register and trimmed on the global routes, the output registers' own
   clock taps, taps moved only onto tree nets of six loads or fewer, and the
@@ -318,24 +327,23 @@ reserve and the metal-only procedure of the plan's section 12.
   every mode on the filled parasitics at both periods, current density,
   the spare cells, the pad list, the board-timing sheet of each grade and
   the hand-off.
+- Release 1.1's metal-only change (patch, ECO script, its make include,
+  scripts and sign-off configuration) kept in `eco/`, outside the build
+  and CI; it runs at commit 9426263 (`eco/README.rst`).
 - Hand-off views of both levels by `make handoff` (GDS, LEF, Liberty per
   corner, netlist, SPEF per corner, SDC per mode for each grade) with a
   manifest.
 
 ### Open
 
-- The clock skew over both levels is 0.777 ns at the slow corner, over the
-  specification's 0.7 ns (run 48). The latest sinks are the BIST
-  controller's registers behind its clock gate, at 2.835 ns, about
-  0.26 ns after their group's mean, and the earliest pin is the frame-store
-  macro `u_fs3` at 2.058 ns, which leads its capture registers by design.
-  The frame-store lead is trimmed against its own capture registers only,
-  and no step judges the whole tree against the earliest pin. The
-  partition's interleaver macro pins follow at 2.071 ns, so a shorter
-  frame-store lead alone would leave about 0.77 ns (a trial in run 48).
-  The late gated branches must come in by about 0.14 ns, and the chip be
-  signed off again. The sign-off command's clock check, which judges ports
-  and propagation, passes.
+- The clock skew over both levels is met by 24 ps (0.676 ns against
+  0.7 ns, run 49). The tree steps bound it on estimates: the global routes
+  read the whole spread about 0.06 ns short of the sign-off extraction and
+  the frame builder's write-gate registers 0.18 ns early, so a layout can
+  pass the bound's stop at 0.64 ns there and still need the project's
+  clock check, which judges the extracted layout, to show the limit met.
+  The partition's branch takes one stage only; a second bound found no
+  further stage that moved no other pin.
 - The main-service input must send each packet's 188 bytes on
   consecutive `ts_main_clk` cycles of 25 MHz or more (interface, section
   2.1), while the requirements let the TS clocks run at any rate up to
@@ -386,7 +394,7 @@ reserve and the metal-only procedure of the plan's section 12.
   fail in simulation, so `bist_fail` is never set.
 - The chip's mutant check simulates netlists without the RTL's assertions,
   so the gate assertions catch no mutant there; they act in every bench
-  run on the RTL. The chip catches 17 of its 20 control mutants (run 48),
+  run on the RTL. The chip catches 17 of its 20 control mutants (run 49),
   three above the bar. The survivors are a slot-scheduler header drop with
   all four descriptors full, which no run reaches, a frame-store read
   enable of the second buffer's encode reads, whose parity rows no run
@@ -418,17 +426,17 @@ reserve and the metal-only procedure of the plan's section 12.
 - The clock report's fast-corner figures at the SRAM clock pins rest on the
   kit's -55 C SRAM views and are estimates. No supply sequence of the kit's
   I/O cells was simulated.
-- The chip's worst hold at the fast corner is +0.029 ns and the
+- The chip's worst hold at the fast corner is +0.060 ns and the
   partition's +0.019 ns. On release 1.3 the group memory `u_gm2` clock pin
   trailed its earliest register by 0.019 ns; release 1.4's layout was not
   measured for it.
 - The nearest clock leaf with a free load of 44 of the 55 spare
-  flip-flops is behind a clock gate, so a metal-only change that uses such
-  a spare must check that the gate opens on every cycle that the new
-  register loads, or take a leaf that no gate stops (plan, section 12.3;
-  design review, finding 22). One leaf carries eight loads, as the tree
-  builder made it; the spare report of run 48 reads 967 of 968 leaves
-  with a free load.
+  flip-flops is behind a clock gate (run 49), so a metal-only change that
+  uses such a spare must check that the gate opens on every cycle that the
+  new register loads, or take a leaf that no gate stops (plan, section
+  12.3; design review, finding 22). One leaf carries eight loads, as the
+  tree builder made it; the spare report of run 49 reads 973 of 974
+  leaves with a free load.
 - The typical-corner power of the chip with the partition at its typical
   figure is an estimate, because the sign-off command counts the partition
   at its slow run in both corners.
@@ -498,4 +506,5 @@ The project needs the installed tools below.
 | `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, design review, pad list, board timing, clock report, integration notes |
 | `runs/` | Table of layout runs and their records |
+| `eco/` | Release 1.1's metal-only change, outside the build and CI; it runs at commit 9426263 |
 | `tools/` | Everything that names the team's own tools |
